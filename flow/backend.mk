@@ -2,6 +2,9 @@
 
 .PHONY: cts route final gds eco handoff check-hold check-hold-failing
 
+# The ECO stage's database and GDS are the ones that sign-off reads (signoff/napoli_wde.toml, [files]).
+SIGNOFF_STAGE := 7_eco
+
 # Detailed routing starts only when global routing leaves timing at least this close. The antenna
 # diodes load the long nets, which cost the frozen netlist about 0.3 ns of setup at global route
 # (-0.037 ns before them, -0.340 ns after), so the setup limit is -0.4 ns and the rest is left to
@@ -34,8 +37,8 @@ final: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/final.png
 $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v &: $(call hashes,flow/finish.tcl $(FLOW_DIR)/5_route.odb) $(STAGE_INPUTS) $(SDC_INPUTS) | $(LOGS)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_final.log
 	grep '^final:' $(LOGS)/6_final.log
-$(FLOW_DIR)/final.png: $(call hashes,scripts/layout_image.tcl $(FLOW_DIR)/6_final.odb) $(STAGE_INPUTS) | $(LOGS)
-	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(FLOW_DIR)/6_final.odb IMAGE_PNG=$@ $(OPENROAD) scripts/layout_image.tcl 2>&1 | tee $(LOGS)/final_image.log
+$(FLOW_DIR)/final.png: $(call hashes,scripts/layout_image.tcl $(FLOW_DIR)/$(SIGNOFF_STAGE).odb) $(STAGE_INPUTS) | $(LOGS)
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(FLOW_DIR)/$(SIGNOFF_STAGE).odb IMAGE_PNG=$@ $(OPENROAD) scripts/layout_image.tcl 2>&1 | tee $(LOGS)/final_image.log
 
 # GDS from the DEF, with the kit's cell and SRAM layouts. The .lyt names its LEFs relative to the
 # DEF's folder, so it is made for that folder; from elsewhere the GDS would lose its vias.
@@ -83,7 +86,7 @@ gds: $(FLOW_DIR)/6_final.gds
 $(FLOW_DIR)/%.gds: $(FLOW_DIR)/%.def $(FLOW_DIR)/klayout.lyt $(KIT_GDS) | $(LOGS)
 	$(PYTHON_EXE) -c "$$stream_gds" $< $@ $(FLOW_DIR)/klayout.lyt napoli_wde $(KIT_GDS) 2>&1 | tee $(LOGS)/$*_gds.log
 
-# ECO on the routed database, from a list of fixes
+# ECO on the routed database, from a list of fixes and repairs
 ECO_LIST ?= eco/fixes.txt
 eco: $(FLOW_DIR)/7_eco.gds
 $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/7_eco.def $(FLOW_DIR)/7_eco.v &: $(call hashes,flow/eco.tcl $(FLOW_DIR)/6_final.odb $(ECO_LIST) $(CELLS_DIR)/approved.txt) $(STAGE_INPUTS) $(SDC_INPUTS) | $(LOGS)
@@ -92,7 +95,7 @@ $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/7_eco.def $(FLOW_DIR)/7_eco.v &: $(call hashes
 
 # Hand-off views, each timing model in a session of its own
 HANDOFF_DIR ?= build/handoff
-HANDOFF_STAGE ?= 6_final
+HANDOFF_STAGE ?= $(SIGNOFF_STAGE)
 handoff: $(HANDOFF_DIR)/napoli_wde.gds
 $(HANDOFF_DIR)/napoli_wde.gds: $(call hashes,flow/handoff.tcl $(FLOW_DIR)/$(HANDOFF_STAGE).odb $(FLOW_DIR)/$(HANDOFF_STAGE).gds) $(STAGE_INPUTS) $(SDC_INPUTS) | $(LOGS)
 	mkdir -p $(HANDOFF_DIR)
@@ -107,7 +110,7 @@ $(HANDOFF_DIR)/napoli_wde.gds: $(call hashes,flow/handoff.tcl $(FLOW_DIR)/$(HAND
 
 # Hold buffers against 8% of the standard-cell area. HOLD_LIMIT_PCT=0.01 shows the check failing.
 HOLD_LIMIT_PCT ?= 8
-HOLD_DB ?= $(FLOW_DIR)/6_final.odb
+HOLD_DB ?= $(FLOW_DIR)/$(SIGNOFF_STAGE).odb
 check-hold: $(HOLD_DB) | $(LOGS)
 	HOLD_DB=$(HOLD_DB) HOLD_BASE_DB=$(FLOW_DIR)/3_place.odb HOLD_LIMIT_PCT=$(HOLD_LIMIT_PCT) \
 	    $(OPENROAD) scripts/check_hold_buffers.tcl 2>&1 | tee $(LOGS)/check_hold.log

@@ -1,8 +1,12 @@
-# ECO on the routed database: fixes from a list, incremental global route, detailed route of the
-# touched nets, fill, and the database, DEF and netlist again. The list (ECO_LIST) holds one fix
-# a line, and may hold none:
+# ECO on the routed database: fixes from a list, timing repair on the extracted parasitics,
+# incremental global route, detailed route of the nets whose pins changed or moved, antenna
+# repair, fill, and the database, DEF, netlist and extracted timing again. The list (ECO_LIST)
+# holds one fix a line, and may hold none:
 #   resize INSTANCE MASTER       swap an instance to another drive of the same function
 #   buffer PIN MASTER            put a buffer in front of a load pin, as for a hold fix
+#   repair setup MARGIN_NS       repair_timing -setup on the extracted parasitics of 6_final
+#   repair hold MARGIN_NS        repair_timing -hold (buffers only), setup kept
+#   repair design                repair_design (slew, capacitance, fanout)
 
 source [file dirname [info script]]/setup.tcl
 load_design $flow_dir/6_final.odb
@@ -12,6 +16,15 @@ foreach corner {ss ff} { read_spef -corner $corner $flow_dir/6_final_$corner.spe
 set block [ord::get_db_block]
 set approved [split [string trim [read [open $::env(CELLS_DIR)/approved.txt]]] \n]
 
+proc report_slack {label} {
+    foreach scene {ss ff} {
+        set corner [sta::find_scene $scene]
+        puts [format "eco: %s, %s setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns" $label $scene \
+            [sta::time_sta_ui [sta::worst_slack_scene $corner max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $corner max]] \
+            [sta::time_sta_ui [sta::worst_slack_scene $corner min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $corner min]]]
+    }
+}
+
 # fixes
 set handle [open $::env(ECO_LIST)]
 set fixes {}
@@ -19,34 +32,47 @@ foreach line [split [read $handle] \n] {
     set line [string trim [regsub {#.*$} $line {}]]
     if {$line eq ""} continue
     set words [regexp -all -inline {\S+} $line]
-    if {[llength $words] != 3 || [lindex $words 0] ni {resize buffer}} { error "ECO list: cannot read '$line'" }
-    if {[lindex $words 2] ni $approved} { error "ECO list: [lindex $words 2] is not an approved cell" }
+    lassign $words kind what value
+    if {$kind in {resize buffer} && [llength $words] == 3} {
+        if {$value ni $approved} { error "ECO list: $value is not an approved cell" }
+    } elseif {$kind eq "repair" && $what in {setup hold} && [llength $words] == 3 && [string is double -strict $value]} {
+    } elseif {$kind eq "repair" && $what eq "design" && [llength $words] == 2} {
+    } else {
+        error "ECO list: cannot read '$line'"
+    }
     lappend fixes $words
 }
 close $handle
 puts "eco: [llength $fixes] fixes from $::env(ECO_LIST)"
+report_slack "before, extracted"
 
-# Signals stay on met1 to met4, as in the main route.
+# Signals stay on met1 to met4, with the adjustments of the main route.
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.6
-set_global_routing_layer_adjustment met2 0.45
-set_global_routing_layer_adjustment met3 0.2
-set_global_routing_layer_adjustment met4 0.15
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 remove_fillers
+
+# What each instance and net was before the edits, to find the nets to route again.
+proc snapshot {block} {
+    set insts {}
+    foreach inst [$block getInsts] {
+        dict set insts [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    set nets {}
+    foreach net [$block getNets] {
+        set pins {}
+        foreach iterm [$net getITerms] { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+        dict set nets [$net getName] [lsort $pins]
+    }
+    return [list $insts $nets]
+}
+lassign [snapshot $block] insts_before nets_before
 global_route -start_incremental
 
-# Unchanged cells are locked, so that only new and resized cells move in legalization.
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-
-set touched {}
 set index 0
 foreach fix $fixes {
     lassign $fix kind target master
@@ -55,39 +81,66 @@ foreach fix $fixes {
         if {$inst eq "NULL"} { error "ECO list: no instance $target" }
         set old [[$inst getMaster] getName]
         if {![$inst swapMaster [[ord::get_db] findMaster $master]]} { error "ECO list: $target cannot become $master" }
-        $inst setPlacementStatus PLACED
-        foreach iterm [$inst getITerms] { if {[$iterm getNet] ne "NULL"} { lappend touched [$iterm getNet] } }
         puts "eco: $target from $old to $master"
-    } else {
+    } elseif {$kind eq "buffer"} {
         set pin [get_pins -quiet $target]
         if {![llength $pin]} { error "ECO list: no pin $target" }
         set iterm [$block findITerm $target]
-        lappend touched [$iterm getNet]
         incr index
         set x [ord::dbu_to_microns [lindex [$iterm getAvgXY] 1]]
         set y [ord::dbu_to_microns [lindex [$iterm getAvgXY] 2]]
         insert_buffer -buffer_cell $master -load_pins $pin -location [list $x $y] \
             -buffer_name eco_hold_$index -net_name eco_hold_net_$index
-        set buffer [$block findInst eco_hold_$index]
-        $buffer setPlacementStatus PLACED
-        foreach buffer_pin [$buffer getITerms] { if {[$buffer_pin getNet] ne "NULL"} { lappend touched [$buffer_pin getNet] } }
         puts "eco: $master in front of $target"
+    } elseif {$target eq "design"} {
+        repair_design
+    } elseif {$target eq "setup"} {
+        # No buffer is removed, so that every net that loses a pin is one that the edits name.
+        repair_timing -setup -setup_margin $master -repair_tns 100 -skip_buffer_removal
+    } else {
+        repair_timing -hold -hold_margin $master -allow_setup_violations
     }
 }
+report_slack "after the edits, extracted and estimated"
 
+# Unchanged cells are locked in legalization, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $insts_before $name]
+        && [lindex [dict get $insts_before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
-# Nets whose pins changed or moved lose their wires, and are routed again.
-set touched [lsort -unique $touched]
+# Nets whose pins changed, or whose instances changed or moved, lose their wires and are routed again.
+lassign [snapshot $block] insts_after nets_after
+set moved {}
+dict for {name state} $insts_after {
+    if {![dict exists $insts_before $name] || [dict get $insts_before $name] ne $state} { dict set moved $name 1 }
+}
+set touched {}
+dict for {name pins} $nets_after {
+    set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
+    if {!$changed} {
+        foreach pin $pins { if {[dict exists $moved [lindex [split $pin /] 0]]} { set changed 1; break } }
+    }
+    if {$changed} { lappend touched [$block findNet $name] }
+}
 foreach net $touched { if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] } }
+puts "eco: [dict size $moved] instances new, resized or moved, [llength $touched] nets to route again"
 global_route -end_incremental
-puts "eco: [llength $touched] nets rerouted"
 
 # A pin without an access point (DRT-1231) has stopped such a route on untouched nets: their
 # wires go too, and the route runs once more.
 set drc_report $flow_dir/reports/7_eco_drc.rpt
-if {[catch { tee -variable routing { detailed_route -output_drc $drc_report -bottom_routing_layer li1 -top_routing_layer met4 -verbose 1 } } message]} {
+proc route_eco {block drc_report} {
+    if {![catch { tee -variable routing { detailed_route -output_drc $drc_report -verbose 1 } } message]} {
+        return $routing
+    }
     if {![string match *DRT-1231* $message]} { error $message }
     set blocked {}
     foreach {- name} [regexp -all -inline {([^\s'"]+/[^\s'"]+)} $message] {
@@ -98,14 +151,24 @@ if {[catch { tee -variable routing { detailed_route -output_drc $drc_report -bot
         }
     }
     if {![llength $blocked]} { error "DRT-1231 names no routed net: $message" }
-    puts "eco: pin access failed, [llength $blocked] more nets rerouted: [lrange $blocked 0 9]"
+    puts "eco: pin access failed, [llength $blocked] more nets routed again: [lrange $blocked 0 9]"
     global_route -start_incremental
     global_route -end_incremental
-    tee -variable routing { detailed_route -output_drc $drc_report -bottom_routing_layer li1 -top_routing_layer met4 -verbose 1 }
+    tee -variable routing { detailed_route -output_drc $drc_report -verbose 1 }
+    return $routing
+}
+set routing [route_eco $block $drc_report]
+
+# Rerouted long nets can break the antenna rules again: diodes, and the router once more.
+# On detailed routes the repair takes one iteration a round (GRT-0121).
+for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    set routing [route_eco $block $drc_report]
 }
 set counts [regexp -all -inline -line {Number of violations = (\d+)} $routing]
 if {![llength $counts]} { error "no violation count from the detailed router" }
 
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 set fillers [lsort -decreasing -dictionary [lsearch -all -inline -regexp $approved {^sky130_fd_sc_hd__(decap|fill)_[0-9]+$}]]
 filler_placement $fillers
 global_connect
@@ -122,10 +185,19 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical $flow_dir/7_eco.v
 
-estimate_parasitics -global_routing
-foreach scene {ss ff} {
-    set corner [sta::find_scene $scene]
-    puts [format "eco: %s setup WNS %.3f ns, hold WNS %.3f ns (global route estimate)" $scene \
-        [sta::time_sta_ui [sta::worst_slack_scene $corner max]] [sta::time_sta_ui [sta::worst_slack_scene $corner min]]]
+# Timing on the ECO's own extraction, max at ss and min at ff, as at the final stage.
+set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+foreach {corner rules} {ss max ff min} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
+    write_spef $flow_dir/7_eco_$corner.spef
+    read_spef -corner $corner $flow_dir/7_eco_$corner.spef
 }
+set report $flow_dir/reports/eco_timing.rpt
+report_checks -scenes ss -path_delay max -group_path_count 20 -format end > $report
+report_checks -scenes ff -path_delay min -group_path_count 20 -format end >> $report
+report_checks -scenes ss -path_delay max -format full_clock_expanded -fields {fanout cap slew} -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area >> $report
+report_slack "after, extracted"
 puts "eco: [lindex $counts end] routing violations, $antennas nets with antenna violations"
