@@ -6,10 +6,9 @@
 SIGNOFF_STAGE := 7_eco
 
 # Detailed routing starts only when global routing leaves timing at least this close. The antenna
-# diodes load the long nets, which cost the frozen netlist about 0.3 ns of setup at global route
-# (-0.037 ns before them, -0.340 ns after), so the setup limit is -0.4 ns and the rest is left to
-# the ECO on the routed database.
-ROUTE_MIN_SETUP_SLACK ?= -0.4
+# diodes load the long nets (0.3 ns of setup on the frozen netlist), so route.tcl repairs once more
+# after them: -0.026 ns at ss on the frozen netlist's global route.
+ROUTE_MIN_SETUP_SLACK ?= -0.1
 ROUTE_MIN_HOLD_SLACK ?= -0.05
 ROUTE_MAX_OVERFLOW ?= 0
 export ROUTE_MIN_SETUP_SLACK ROUTE_MIN_HOLD_SLACK ROUTE_MAX_OVERFLOW

@@ -18,19 +18,23 @@ filler_placement $fillers
 check_placement
 global_connect
 
-# detailed route
+# detailed route; the database is kept before the antenna rounds, to restart them alone
 set drc_report $flow_dir/reports/5_route_drc.rpt
 tee -variable routing { detailed_route -output_drc $drc_report -verbose 1 }
+write_db $flow_dir/5_2_droute.odb
 
 # Long nets can break the antenna rules again once routed: free room for diodes and route again.
+# On detailed routes the repair takes one iteration a round (GRT-0121); a round with five took
+# about 12 minutes an iteration on the frozen netlist.
 for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
     remove_fillers
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
     filler_placement $fillers
     global_connect
     tee -variable routing { detailed_route -output_drc $drc_report -verbose 1 }
+    puts "detailed route: antenna round $round done"
 }
 set antennas [check_antennas -report_file $flow_dir/reports/5_route_antennas.rpt]
 

@@ -33,6 +33,17 @@ global_route -end_incremental
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_placement -verbose
 
+# The diodes load the long nets after the repair above, which cost the frozen netlist 0.3 ns of
+# setup (-0.037 ns before them, -0.340 ns after): repair once more on the routes with the diodes.
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
 # The last incremental route gives the congestion figure that decides on detailed routing.
 global_route -start_incremental
 tee -variable congestion { global_route -end_incremental -verbose }
