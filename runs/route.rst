@@ -77,6 +77,40 @@ change to detailed routing does not repeat the 90 minutes of global route, repai
 
 Open from this run: a timing repair after the antenna diodes, ahead of the check, would recover the 0.3 ns at global
 route. On the placement of RTL 93b9353 it took setup from -0.488 ns back to +0.050 ns (hold +0.029 ns, overflow 0)
-for 4 buffers and 22 resizes in about 5 minutes, but it has not been tried on the frozen netlist. Note that the
-global-route state must be rebuilt for it: guides read back into a new session serve the detailed router, but
-repair_design then fails (RSZ-0074). A smaller ratio margin would also insert fewer diodes.
+for 4 buffers and 22 resizes in about 5 minutes. Note that the global-route state must be rebuilt for it: guides
+read back into a new session serve the detailed router, but repair_design then fails (RSZ-0074). A smaller ratio
+margin would also insert fewer diodes. The repair was then tried on the frozen netlist (route run 2 below).
+
+Detailed route, run 1 (scripts of commit 025b42f)
+--------------------------------------------------
+
+Detailed routing of that global route on 8 threads, from 5_1_grt.odb and its guides. The router's own counts::
+
+    iteration 0   87,191 violations   (33,799 met1 shorts, 11,942 met1 spacing; 25 minutes)
+    iteration 1   43,710
+    ...            7,558, 891, 151, 14, 14
+    last           0 violations
+
+The routed design then had 221 antenna pin violations, and the script's first antenna round ran repair_antennas
+with five iterations on the detailed routes. The tool warns against that (GRT-0121: one iteration when the routing
+source is detailed routing), and each iteration took 10 to 15 minutes (891, 203, 114, 67 and 51 diodes). The
+detailed route that followed started again from 36,490 violations, since the diodes' legalization moved cells
+under many routed nets.
+
+Route run 2 (scripts of commit e7ab946)
+---------------------------------------
+
+route.tcl repairs once more after the diodes (repair_design, setup repair with a 0.05 ns margin, hold repair), then
+legalizes and routes the changed nets incrementally. From the same 4_cts.odb on 6 threads::
+
+    [INFO RSZ-0034] Found 88 slew violations.
+    [INFO RSZ-0038] Inserted 73 buffers in 105 nets.
+    [INFO RSZ-0094] Found 149 endpoints with setup violations.
+         final |       2 |      25 |       21 |      0 |     7 |    +0.0% |   -0.028 | ... | u_realign.g_buffer\[10\].u_gate.u_cell_clone_3/GATE
+    [INFO RSZ-0032] Inserted 4 hold buffers.
+    Total          2579763       1002633           38.87%             0 /  0 /  0
+    global route: overflow 0, setup WNS -0.026 ns TNS -0.035 ns at ss, hold WNS 0.041 ns TNS 0.000 ns
+
+Setup at global route went from -0.340 ns (TNS -10.8 ns) to -0.026 ns (TNS -0.035 ns), at a copied clock gate's
+enable, for 94 buffers and 93 resizes, with no overflow. The detailed-route limit is now -0.1 ns. Detailed routing
+keeps its database (5_2_droute.odb) before the antenna rounds, and each round repairs with one iteration.
