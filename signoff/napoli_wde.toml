@@ -3,10 +3,15 @@ include = "signoff/napoli_wde.limits.toml"
 design = "design.json"
 patience = 4
 
+# The stage whose database and GDS are judged: the ECO stage's, which the flow ends with.
+# -D stage=6_final judges the final database before the ECO.
+[vars]
+stage = "7_eco"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/7_eco.odb"
-gds = "build/flow/7_eco.gds"
+odb = "build/flow/$stage.odb"
+gds = "build/flow/$stage.gds"
 
 # modes
 [[mode]]
