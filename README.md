@@ -13,10 +13,11 @@ yield-approved cell subset, at 78.125 MHz, with ten OpenRAM SRAM macros from the
 The RTL is complete at full size with all ten macros, the testbench passes on it, and the RTL is frozen at commit
 df32996 with the outline that 46% starting utilization gives for its netlist (Napoli-WDE Specification, Outline).
 The design is **not signed off**: it has been synthesized, floorplanned, scan-stitched, placed, given its clock tree
-(setup met at ss, hold met at ss and ff) and globally routed with no overflow, but detailed routing, GDS and a whole
-`signoff` run of the frozen netlist are still to come, so every layout, timing and power check of sign-off is open
-(listed in signoff/pending). Figures below come from the
-RTL of commit df32996 (placement run 4 in runs/placement.rst) unless a row names another run.
+(setup met at ss, hold met at ss and ff), globally routed with no overflow and detailed-routed to no violations
+(route run 1, before its antenna rounds), but the final database, GDS and a whole `signoff` run of the frozen
+netlist through the committed flow are still to come, so every layout, timing and power check of sign-off is open
+(listed in signoff/pending). Figures below come from the RTL of commit df32996 (placement run 4 in
+runs/placement.rst) unless a row names another run.
 
 Closed:
 - specification, interface, integration notes and review table (doc/), with the two Murphi models (`make model`)
@@ -32,10 +33,15 @@ Closed:
 Open:
 - standard cells are 87,440 against the planned 36,000 at the lowest accepted slot count; an area-oriented mapping
   came to 67,930 but missed placed setup by 6.8 ns (runs/trial_synthesis.rst)
-- detailed routing, GDS, hand-off views, the ECO stage and the whole sign-off run; flat timing across a hierarchy
-  does not apply, because the block is one level
-- setup at global route is -0.340 ns at ss after 15,883 antenna diodes (runs/route.rst), left to the ECO on the
-  routed database
+- final database, GDS, hand-off views, the ECO stage's first run and the whole sign-off run; flat timing across a
+  hierarchy does not apply, because the block is one level
+- antenna rounds after detailed routing are slow: the diodes' legalization moves cells under routed nets, so each
+  round's detailed route starts again from tens of thousands of violations (runs/route.rst, run 1)
+- setup at global route is -0.026 ns at ss with the repair after the antenna diodes (route run 2), left to the ECO on
+  the routed database
+- the SDC sets no clock-path transition limit (set_max_transition applies to the design only), so the clock slew
+  measurement at every tree pin that such a limit calls for does not apply; sign-off's own clock-pin slew limit
+  (150 ps at tt) stands
 - clk_core port registers spread -0.31 to +0.38 ns around the clock mean at ss on the finished tree, at the edge of
   sign-off's window for the east egress registers (runs/route.rst)
 - the global route of placement run 4 stops with the router's internal error GRT-0228 (runs/placement.rst)
@@ -44,8 +50,8 @@ Open:
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clk_core setup at ss, 1.60 V, 100 C | 12.8 ns, 0.4 ns uncertainty, 5% OCV | +0.465 ns placed, estimated wires, ideal clocks (TNS 0) | runs/placement.rst, run 4 |
-| hold at ff, 50 ps uncertainty | no violation | +0.043 ns after the tree, estimated wires; +0.006 ns (worst of ss and ff) at global route | runs/route.rst |
+| clk_core setup at ss, 1.60 V, 100 C | 12.8 ns, 0.4 ns uncertainty, 5% OCV | +0.465 ns placed, estimated wires, ideal clocks (TNS 0); -0.026 ns (TNS -0.035 ns) at global route with the tree, route run 2 (scripts of e7ab946) | runs/placement.rst, run 4; runs/route.rst |
+| hold at ff, 50 ps uncertainty | no violation | +0.043 ns after the tree, estimated wires; +0.041 ns (worst of ss and ff) at global route, route run 2 | runs/route.rst |
 | clk_rx | 16.0 ns | +4.58 ns placed | runs/placement.rst, run 4 |
 | scan shift | 25 MHz, 40 ns | all eight chains shift in simulation of the frozen placement (make check-scan); not timed on the routed layout | runs/placement.rst, run 4 |
 | port budgets | desc/sts 4.5, rdreq/rdat 5.8, rx 8.0 of 16, pdu 6.4 ns | SDC holds them (early sign-off sdc PASS) | build of the ci target |
@@ -54,8 +60,8 @@ Open:
 | 8 KB PDU with both digests | at most 1,031 cycles | 1,031 | bench test=workload |
 | starting utilization | 46% at 1.5:1 | 46.0%, core 3,073.26 x 2,048.16 um, die 3,103.62 x 2,075.36 um (frozen) | runs/placement.rst, run 4 |
 | standard cells | about 36,000 | 87,440 without buffers and ties (91,781 in all), BURST_SLOTS 8 | runs/placement.rst, run 4 |
-| routing layers | signals li1 to met4, met5 power only | set in the flow; not routed yet | |
-| global route | no overflow | 0 (run 3, RTL 93b9353); run 4 stopped by GRT-0228 | runs/placement.rst |
+| routing layers | signals li1 to met4, met5 power only | detailed route on met1 to met4 (li1 inside cells), no violations before the antenna rounds, route run 1 | runs/route.rst |
+| global route | no overflow | 0 after the tree, route runs 1 and 2 (38.9% of met1 to met4); the placed design's own global route of run 4 stops with GRT-0228 | runs/route.rst, runs/placement.rst |
 | static IR drop | within 3% per rail, 6 mW per SRAM | not measured | |
 | hold buffers | under 8% of standard-cell area | 1.39% after the tree (RTL 93b9353, make check-hold) | runs/clock_tree.rst |
 | approved cells | no other instance in any netlist or database | synthesized netlist and placed database pass check-cells | ci target |
