@@ -127,3 +127,23 @@ uncertainty; placed figures use estimated wires and ideal clocks. A dash means t
      - -
      - -
      - bench_and_mutants.rst
+   * - route run 1, frozen netlist (scripts of 025b42f)
+     - df32996
+     - detailed route (antenna rounds not finished)
+     - -0.340 at global route
+     - -10.794 at global route
+     - +0.006
+     - 0
+     - 0 before the antenna rounds; 221 antenna pin violations
+     - -
+     - route.rst
+   * - route run 2, repair after the diodes (scripts of e7ab946)
+     - df32996
+     - detailed route (not finished at landing)
+     - -0.026 at global route
+     - -0.035 at global route
+     - +0.041
+     - 0
+     - -
+     - -
+     - route.rst

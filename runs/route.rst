@@ -114,3 +114,19 @@ legalizes and routes the changed nets incrementally. From the same 4_cts.odb on 
 Setup at global route went from -0.340 ns (TNS -10.8 ns) to -0.026 ns (TNS -0.035 ns), at a copied clock gate's
 enable, for 94 buffers and 93 resizes, with no overflow. The detailed-route limit is now -0.1 ns. Detailed routing
 keeps its database (5_2_droute.odb) before the antenna rounds, and each round repairs with one iteration.
+
+Detailed route of run 2, 7 threads, from its 5_1_grt.odb::
+
+    iteration 0   87,258 violations   (about 28 minutes)
+    iteration 1   43,300              (about 28 minutes)
+    iteration 2   41,256
+
+Run 1 had fallen to 7,558 at iteration 2, so run 2 converges more slowly over these first iterations. The landing
+came before its end.
+
+What the antenna rounds of run 1 show: fill (decaps and fillers) goes in ahead of detailed routing, and
+remove_fillers takes only the fillers out, so the diodes of a round find no free sites beside the pins and the
+legalizer moves neighbouring cells (303,178 cells in its summary, up to 500 sites away) under routed nets. The next
+detailed route then starts again from tens of thousands of violations (36,490 at iteration 0 of run 1's second
+route). Next step for the flow: keep the rows free of decaps until the antenna rounds are over (fill after them,
+as the reference flow does), so that a diode takes a free site and only its own net is routed again.
