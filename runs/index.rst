@@ -139,11 +139,11 @@ uncertainty; placed figures use estimated wires and ideal clocks. A dash means t
      - route.rst
    * - route run 2, repair after the diodes (scripts of e7ab946)
      - df32996
-     - detailed route (not finished at landing)
-     - -0.026 at global route
-     - -0.035 at global route
-     - +0.041
+     - detailed route (antenna rounds not finished)
+     - -0.026 at global route; -0.722 extracted
+     - -0.035 at global route; -96.4 extracted
+     - +0.041; +0.026 extracted
      - 0
-     - -
+     - 0 before the antenna rounds; 256 antenna pin violations
      - -
      - route.rst

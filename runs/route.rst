@@ -120,9 +120,28 @@ Detailed route of run 2, 7 threads, from its 5_1_grt.odb::
     iteration 0   87,258 violations   (about 28 minutes)
     iteration 1   43,300              (about 28 minutes)
     iteration 2   41,256
+    ...            8,825, 1,470, 287, 57, 14, 14
+    last           0 violations       (about 2 hours in all)
+    [INFO ANT-0002] Found 188 net violations.
+    [INFO ANT-0001] Found 256 pin violations.
 
-Run 1 had fallen to 7,558 at iteration 2, so run 2 converges more slowly over these first iterations. The landing
-came before its end.
+Run 1 had fallen to 7,558 at iteration 2, so run 2 converged more slowly over its first iterations. The database
+before the antenna rounds (5_2_droute.odb) was kept; the rounds had not finished at landing.
+
+That database was taken through finish.tcl (final database, DEF, netlist and the kit's extraction at ss with max
+RC and ff with min RC), as a look at timing before the antenna rounds and the ECO; it is not the sign-off database::
+
+    final: ss setup WNS -0.722 ns TNS -96.407 ns, hold WNS 0.087 ns TNS 0.000 ns
+    final: ff setup WNS 4.043 ns TNS 0.000 ns, hold WNS 0.026 ns TNS 0.000 ns
+    u_slots.g_slot[5].u_gate.u_cell_clone_2/GATE (sky130_fd_sc_hd__sdlclkp_1)   17.19   17.91   -0.72 (VIOLATED)
+    u_arbiter.g_entry[7].u_gate.u_cell_clone_11/GATE (sky130_fd_sc_hd__sdlclkp_1)   17.31   18.01   -0.70 (VIOLATED)
+    u_slots.g_slot[0].u_gate.u_cell_clone_26/GATE (sky130_fd_sc_hd__sdlclkp_1)   17.20   17.84   -0.64 (VIOLATED)
+
+Setup on extracted wires is 0.7 ns worse than at global route, and the worst endpoints are the enables of copied
+clock gates: the gates are clocked early against the registers that launch their enables (the skew report shows
+6.36 ns of source latency against 4.64 ns at a gate's clock pin). That is the first target for the ECO (upsizing
+and buffering on the enable paths) and for the tree (a later clock at the gates' leaf clusters). Hold is met at
+both corners on this database.
 
 What the antenna rounds of run 1 show: fill (decaps and fillers) goes in ahead of detailed routing, and
 remove_fillers takes only the fillers out, so the diodes of a round find no free sites beside the pins and the

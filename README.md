@@ -14,7 +14,7 @@ The RTL is complete at full size with all ten macros, the testbench passes on it
 df32996 with the outline that 46% starting utilization gives for its netlist (Napoli-WDE Specification, Outline).
 The design is **not signed off**: it has been synthesized, floorplanned, scan-stitched, placed, given its clock tree
 (setup met at ss, hold met at ss and ff), globally routed with no overflow and detailed-routed to no violations
-(route run 1, before its antenna rounds), but the final database, GDS and a whole `signoff` run of the frozen
+(route runs 1 and 2, before their antenna rounds), but the final database, GDS and a whole `signoff` run of the frozen
 netlist through the committed flow are still to come, so every layout, timing and power check of sign-off is open
 (listed in signoff/pending). Figures below come from the RTL of commit df32996 (placement run 4 in
 runs/placement.rst) unless a row names another run.
@@ -37,8 +37,9 @@ Open:
   hierarchy does not apply, because the block is one level
 - antenna rounds after detailed routing are slow: the diodes' legalization moves cells under routed nets, so each
   round's detailed route starts again from tens of thousands of violations (runs/route.rst, run 1)
-- setup at global route is -0.026 ns at ss with the repair after the antenna diodes (route run 2), left to the ECO on
-  the routed database
+- setup at global route is -0.026 ns at ss with the repair after the antenna diodes, but -0.722 ns (TNS -96.4 ns) on
+  extracted wires after detailed routing, at the enables of copied clock gates that are clocked early (route run 2);
+  left to the ECO on the routed database and to the tree
 - the SDC sets no clock-path transition limit (set_max_transition applies to the design only), so the clock slew
   measurement at every tree pin that such a limit calls for does not apply; sign-off's own clock-pin slew limit
   (150 ps at tt) stands
@@ -50,8 +51,8 @@ Open:
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clk_core setup at ss, 1.60 V, 100 C | 12.8 ns, 0.4 ns uncertainty, 5% OCV | +0.465 ns placed, estimated wires, ideal clocks (TNS 0); -0.026 ns (TNS -0.035 ns) at global route with the tree, route run 2 (scripts of e7ab946) | runs/placement.rst, run 4; runs/route.rst |
-| hold at ff, 50 ps uncertainty | no violation | +0.043 ns after the tree, estimated wires; +0.041 ns (worst of ss and ff) at global route, route run 2 | runs/route.rst |
+| clk_core setup at ss, 1.60 V, 100 C | 12.8 ns, 0.4 ns uncertainty, 5% OCV | +0.465 ns placed, estimated wires, ideal clocks (TNS 0); -0.026 ns (TNS -0.035 ns) at global route with the tree; -0.722 ns (TNS -96.4 ns) on extracted wires after detailed route, before antenna rounds and ECO; both route run 2 (scripts of e7ab946) | runs/placement.rst, run 4; runs/route.rst |
+| hold at ff, 50 ps uncertainty | no violation | +0.043 ns after the tree, estimated wires; +0.041 ns (worst of ss and ff) at global route; +0.026 ns at ff on extracted wires after detailed route (before antenna rounds and ECO); route run 2 | runs/route.rst |
 | clk_rx | 16.0 ns | +4.58 ns placed | runs/placement.rst, run 4 |
 | scan shift | 25 MHz, 40 ns | all eight chains shift in simulation of the frozen placement (make check-scan); not timed on the routed layout | runs/placement.rst, run 4 |
 | port budgets | desc/sts 4.5, rdreq/rdat 5.8, rx 8.0 of 16, pdu 6.4 ns | SDC holds them (early sign-off sdc PASS) | build of the ci target |
