@@ -22,14 +22,17 @@ $(FLOW_DIR)/4_cts.odb: $(call hashes,flow/cts.tcl $(FLOW_DIR)/4_1_gates.odb) $(S
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
 	grep '^clock tree:' $(LOGS)/4_cts.log
 
-# global route, repair and antennas, then fill and detailed route
+# global route, repair and antennas, then fill and detailed route, then antenna rounds and fill
 route: $(FLOW_DIR)/5_route.odb
 $(FLOW_DIR)/5_1_grt.odb $(FLOW_DIR)/5_route.guide &: $(call hashes,flow/route.tcl $(FLOW_DIR)/4_cts.odb) $(STAGE_INPUTS) $(SDC_INPUTS) | $(LOGS)
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
 	grep -E '^global route:' $(LOGS)/5_1_grt.log
-$(FLOW_DIR)/5_route.odb: $(call hashes,flow/droute.tcl $(FLOW_DIR)/5_1_grt.odb $(FLOW_DIR)/5_route.guide $(CELLS_DIR)/approved.txt) $(STAGE_INPUTS) $(SDC_INPUTS) | $(LOGS)
-	$(OPENROAD) flow/droute.tcl 2>&1 | tee $(LOGS)/5_route.log
-	grep -E '^detailed route:' $(LOGS)/5_route.log
+$(FLOW_DIR)/5_2_droute.odb: $(call hashes,flow/droute.tcl $(FLOW_DIR)/5_1_grt.odb $(FLOW_DIR)/5_route.guide $(CELLS_DIR)/approved.txt) $(STAGE_INPUTS) $(SDC_INPUTS) | $(LOGS)
+	$(OPENROAD) flow/droute.tcl 2>&1 | tee $(LOGS)/5_2_droute.log
+	grep -E '^detailed route:' $(LOGS)/5_2_droute.log
+$(FLOW_DIR)/5_route.odb: $(call hashes,flow/antenna.tcl $(FLOW_DIR)/5_2_droute.odb $(FLOW_DIR)/5_route.guide $(CELLS_DIR)/approved.txt) $(STAGE_INPUTS) $(SDC_INPUTS) | $(LOGS)
+	$(OPENROAD) flow/antenna.tcl 2>&1 | tee $(LOGS)/5_route.log
+	grep -E '^(antenna|detailed route):' $(LOGS)/5_route.log
 
 # final database, DEF, netlist, extracted timing and picture
 final: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/final.png

@@ -1,4 +1,4 @@
-# Fill and detailed route on the global routes of 5_1_grt.odb
+# Fill and detailed route on the global routes of 5_1_grt.odb (5_2_droute.odb)
 
 source [file dirname [info script]]/setup.tcl
 load_design $flow_dir/5_1_grt.odb
@@ -18,28 +18,12 @@ filler_placement $fillers
 check_placement
 global_connect
 
-# detailed route; the database is kept before the antenna rounds, to restart them alone
+# detailed route; antenna.tcl repairs the antenna rules on this database
 set drc_report $flow_dir/reports/5_route_drc.rpt
 tee -variable routing { detailed_route -output_drc $drc_report -verbose 1 }
 write_db $flow_dir/5_2_droute.odb
 
-# Long nets can break the antenna rules again once routed: free room for diodes and route again.
-# On detailed routes the repair takes one iteration a round (GRT-0121); a round with five took
-# about 12 minutes an iteration on the frozen netlist.
-for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
-    remove_fillers
-    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-    filler_placement $fillers
-    global_connect
-    tee -variable routing { detailed_route -output_drc $drc_report -verbose 1 }
-    puts "detailed route: antenna round $round done"
-}
-set antennas [check_antennas -report_file $flow_dir/reports/5_route_antennas.rpt]
-
 set counts [regexp -all -inline -line {Number of violations = (\d+)} $routing]
 if {![llength $counts]} { error "no violation count from the detailed router" }
+set antennas [check_antennas -report_file $flow_dir/reports/5_2_droute_antennas.rpt]
 puts "detailed route: [lindex $counts end] violations, $antennas nets with antenna violations"
-report_design_area
-write_db $flow_dir/5_route.odb
