@@ -6,6 +6,7 @@
 # sites, only their nets are routed again, and fill goes back in last.
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/reroute.tcl
 load_design $flow_dir/5_2_droute.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -41,7 +42,7 @@ for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
     global_connect
-    tee -variable routing { detailed_route -output_drc $drc_report -verbose 1 }
+    set routing [route_again $drc_report]
     puts "antenna: round $round done"
 }
 

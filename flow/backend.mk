@@ -30,7 +30,7 @@ $(FLOW_DIR)/5_1_grt.odb $(FLOW_DIR)/5_route.guide &: $(call hashes,flow/route.tc
 $(FLOW_DIR)/5_2_droute.odb: $(call hashes,flow/droute.tcl $(FLOW_DIR)/5_1_grt.odb $(FLOW_DIR)/5_route.guide $(CELLS_DIR)/approved.txt) $(STAGE_INPUTS) $(SDC_INPUTS) | $(LOGS)
 	$(OPENROAD) flow/droute.tcl 2>&1 | tee $(LOGS)/5_2_droute.log
 	grep -E '^detailed route:' $(LOGS)/5_2_droute.log
-$(FLOW_DIR)/5_route.odb: $(call hashes,flow/antenna.tcl $(FLOW_DIR)/5_2_droute.odb $(FLOW_DIR)/5_route.guide $(CELLS_DIR)/approved.txt) $(STAGE_INPUTS) $(SDC_INPUTS) | $(LOGS)
+$(FLOW_DIR)/5_route.odb: $(call hashes,flow/antenna.tcl flow/reroute.tcl $(FLOW_DIR)/5_2_droute.odb $(FLOW_DIR)/5_route.guide $(CELLS_DIR)/approved.txt) $(STAGE_INPUTS) $(SDC_INPUTS) | $(LOGS)
 	$(OPENROAD) flow/antenna.tcl 2>&1 | tee $(LOGS)/5_route.log
 	grep -E '^(antenna|detailed route):' $(LOGS)/5_route.log
 
@@ -91,7 +91,7 @@ $(FLOW_DIR)/%.gds: $(FLOW_DIR)/%.def $(FLOW_DIR)/klayout.lyt $(KIT_GDS) | $(LOGS
 # ECO on the routed database, from a list of fixes and repairs
 ECO_LIST ?= eco/fixes.txt
 eco: $(FLOW_DIR)/7_eco.gds
-$(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/7_eco.def $(FLOW_DIR)/7_eco.v &: $(call hashes,flow/eco.tcl $(FLOW_DIR)/6_final.odb $(ECO_LIST) $(CELLS_DIR)/approved.txt) $(STAGE_INPUTS) $(SDC_INPUTS) | $(LOGS)
+$(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/7_eco.def $(FLOW_DIR)/7_eco.v &: $(call hashes,flow/eco.tcl flow/reroute.tcl $(FLOW_DIR)/6_final.odb $(ECO_LIST) $(CELLS_DIR)/approved.txt) $(STAGE_INPUTS) $(SDC_INPUTS) | $(LOGS)
 	ECO_LIST=$(ECO_LIST) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco.log
 	grep '^eco:' $(LOGS)/7_eco.log
 

@@ -4,11 +4,13 @@
 # holds one fix a line, and may hold none:
 #   resize INSTANCE MASTER       swap an instance to another drive of the same function
 #   buffer PIN MASTER            put a buffer in front of a load pin, as for a hold fix
+#   port PORT MASTER             put a buffer right inside an input port, in front of all its loads
 #   repair setup MARGIN_NS       repair_timing -setup on the extracted parasitics of 6_final
 #   repair hold MARGIN_NS        repair_timing -hold (buffers only), setup kept
 #   repair design                repair_design (slew, capacitance, fanout)
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/reroute.tcl
 load_design $flow_dir/6_final.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -33,7 +35,7 @@ foreach line [split [read $handle] \n] {
     if {$line eq ""} continue
     set words [regexp -all -inline {\S+} $line]
     lassign $words kind what value
-    if {$kind in {resize buffer} && [llength $words] == 3} {
+    if {$kind in {resize buffer port} && [llength $words] == 3} {
         if {$value ni $approved} { error "ECO list: $value is not an approved cell" }
     } elseif {$kind eq "repair" && $what in {setup hold} && [llength $words] == 3 && [string is double -strict $value]} {
     } elseif {$kind eq "repair" && $what eq "design" && [llength $words] == 2} {
@@ -54,7 +56,17 @@ set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# Decaps fill the rows like the fill cells do: both come out, so that new and resized cells find
+# free sites (with decaps left in, legalization failed: DPL-0036). Decaps have only supply pins.
 remove_fillers
+set decaps 0
+foreach inst [$block getInsts] {
+    if {[string match sky130_fd_sc_hd__decap_* [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+        incr decaps
+    }
+}
+puts "eco: $decaps decaps removed with the fill"
 
 # What each instance and net was before the edits, to find the nets to route again.
 proc snapshot {block} {
@@ -92,8 +104,28 @@ foreach fix $fixes {
         insert_buffer -buffer_cell $master -load_pins $pin -location [list $x $y] \
             -buffer_name eco_hold_$index -net_name eco_hold_net_$index
         puts "eco: $master in front of $target"
+    } elseif {$kind eq "port"} {
+        set bterm [$block findBTerm $target]
+        if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} { error "ECO list: no input port $target" }
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set die [$block getDieArea]
+        # 5 um inside the die from the pin, on the side it sits on
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set inset 5000
+        set x [expr {min(max($x, [$die xMin] + $inset), [$die xMax] - $inset)}]
+        set y [expr {min(max($y, [$die yMin] + $inset), [$die yMax] - $inset)}]
+        insert_buffer -buffer_cell $master -net [get_nets [[$bterm getNet] getName]] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name ${target}_port_buffer -net_name ${target}_port_buffered
+        puts "eco: $master at port $target"
     } elseif {$target eq "design"} {
+        # The test pins are held by case analysis in each mode, and repair skips a held net: their
+        # nets (over 1,800 loads each) had a slew of 68 ns. The hold is lifted for this repair.
+        set held [get_ports {test_mode scan_en}]
+        unset_case_analysis $held
         repair_design
+        set_case_analysis [expr {$::env(SIGNOFF_MODE) eq "shift"}] $held
     } elseif {$target eq "setup"} {
         # No buffer is removed, so that every net that loses a pin is one that the edits name.
         repair_timing -setup -setup_margin $master -repair_tns 100 -skip_buffer_removal
@@ -134,36 +166,14 @@ foreach net $touched { if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net
 puts "eco: [dict size $moved] instances new, resized or moved, [llength $touched] nets to route again"
 global_route -end_incremental
 
-# A pin without an access point (DRT-1231) has stopped such a route on untouched nets: their
-# wires go too, and the route runs once more.
 set drc_report $flow_dir/reports/7_eco_drc.rpt
-proc route_eco {block drc_report} {
-    if {![catch { tee -variable routing { detailed_route -output_drc $drc_report -verbose 1 } } message]} {
-        return $routing
-    }
-    if {![string match *DRT-1231* $message]} { error $message }
-    set blocked {}
-    foreach {- name} [regexp -all -inline {([^\s'"]+/[^\s'"]+)} $message] {
-        set iterm [$block findITerm $name]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-            odb::dbWire_destroy [[$iterm getNet] getWire]
-            lappend blocked [[$iterm getNet] getName]
-        }
-    }
-    if {![llength $blocked]} { error "DRT-1231 names no routed net: $message" }
-    puts "eco: pin access failed, [llength $blocked] more nets routed again: [lrange $blocked 0 9]"
-    global_route -start_incremental
-    global_route -end_incremental
-    tee -variable routing { detailed_route -output_drc $drc_report -verbose 1 }
-    return $routing
-}
-set routing [route_eco $block $drc_report]
+set routing [route_again $drc_report]
 
 # Rerouted long nets can break the antenna rules again: diodes, and the router once more.
 # On detailed routes the repair takes one iteration a round (GRT-0121).
 for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-    set routing [route_eco $block $drc_report]
+    set routing [route_again $drc_report]
 }
 set counts [regexp -all -inline -line {Number of violations = (\d+)} $routing]
 if {![llength $counts]} { error "no violation count from the detailed router" }

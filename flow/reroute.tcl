@@ -1,0 +1,29 @@
+# Detailed route of a database that is routed already and then edited (antenna.tcl, eco.tcl).
+#
+# The router can stop with DRT-1231, a pin without an access point, on a net that kept its old
+# wires: the pin is reached where no access point is left once cells or diodes stand beside it.
+# That net's wires go, global route gives it guides again, and the router runs once more, up to
+# five times. Returns the router's output, which counts its violations.
+proc route_again {drc_report} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {1} {incr attempt} {
+        set routing ""
+        if {![catch { tee -variable routing { detailed_route -output_drc $drc_report -verbose 1 } } message]} {
+            return $routing
+        }
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $routing]
+        if {![string match *DRT-1231* $message] || ![llength $pins] || $attempt > 5} { error $message }
+        set freed {}
+        foreach {- name} $pins {
+            set iterm [$block findITerm $name]
+            if {$iterm eq "NULL"} { set iterm [$block findITerm [string map {\\ {}} $name]] }
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "DRT-1231 names no pin of a net: $name" }
+            set net [$iterm getNet]
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            lappend freed [$net getName]
+        }
+        puts "reroute: pin access failed at [llength $freed] pins, their nets routed again: [lrange $freed 0 9]"
+        global_route -start_incremental
+        global_route -end_incremental
+    }
+}
