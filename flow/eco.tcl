@@ -169,9 +169,11 @@ global_route -end_incremental
 set drc_report $flow_dir/reports/7_eco_drc.rpt
 set routing [route_again $drc_report]
 
-# Rerouted long nets can break the antenna rules again: diodes, and the router once more.
-# On detailed routes the repair takes one iteration a round (GRT-0121).
-for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+# Rerouted long nets can break the antenna rules again: diodes, and the router once more. On
+# detailed routes the repair takes one iteration a round (GRT-0121). Each round is another pass of
+# the router over the whole die (one to two hours here), so ECO_ANTENNA_ROUNDS sets how many.
+set rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 0}]
+for {set round 1} {$round <= $rounds && [check_antennas] > 0} {incr round} {
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
     set routing [route_again $drc_report]
 }

@@ -2,8 +2,9 @@
 #
 # The router can stop with DRT-1231, a pin without an access point, on a net that kept its old
 # wires: the pin is reached where no access point is left once cells or diodes stand beside it.
-# That net's wires go, global route gives it guides again, and the router runs once more, up to
-# five times. Returns the router's output, which counts its violations.
+# That net's wires go, and the router runs once more on the guides it has, up to five times. A
+# global route in between gave new guides to every net that the stopped route had touched, and the
+# next route then started again from over 40,000 violations. Returns the router's output.
 proc route_again {drc_report} {
     set block [ord::get_db_block]
     for {set attempt 1} {1} {incr attempt} {
@@ -23,7 +24,5 @@ proc route_again {drc_report} {
             lappend freed [$net getName]
         }
         puts "reroute: pin access failed at [llength $freed] pins, their nets routed again: [lrange $freed 0 9]"
-        global_route -start_incremental
-        global_route -end_incremental
     }
 }
