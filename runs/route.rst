@@ -138,10 +138,17 @@ RC and ff with min RC), as a look at timing before the antenna rounds and the EC
     u_slots.g_slot[0].u_gate.u_cell_clone_26/GATE (sky130_fd_sc_hd__sdlclkp_1)   17.20   17.84   -0.64 (VIOLATED)
 
 Setup on extracted wires is 0.7 ns worse than at global route, and the worst endpoints are the enables of copied
-clock gates: the gates are clocked early against the registers that launch their enables (the skew report shows
-6.36 ns of source latency against 4.64 ns at a gate's clock pin). That is the first target for the ECO (upsizing
-and buffering on the enable paths) and for the tree (a later clock at the gates' leaf clusters). Hold is met at
-both corners on this database.
+clock gates. The worst path (u_intake.step[2] to u_slots.g_slot[5].u_gate.u_cell_clone_2/GATE) has 11.5 ns of
+logic and wire, ends in a serial chain of three load-slew buffers (buf_16, 1.47 ns together) that feeds the copies
+of one gate, and its gate is clocked 0.60 ns before the launching register (4.948 ns against 5.553 ns at ss; the
+skew report's 6.36 ns against 4.64 ns, quoted here before, is not what the path shows). Hold is met at both
+corners on this database.
+
+The same final report lists 3,206 pins over the slew limit. 1,886 of them are scan-enable and test-mode pins
+(SCE): test_mode and scan_en are held by case analysis in each mode, repair_design skips a held net, and their
+nets (over 1,800 loads each) had a slew of 68 ns. The clk_core pin's wire to the root buffer of the tree runs
+1.5 mm (pin at the west edge, root buffer at 1,533 um) and has 2.1 ns of slew at ss. 695 are antenna diode pins
+on such nets.
 
 What the antenna rounds of run 1 show: fill (decaps and fillers) goes in ahead of detailed routing, and
 remove_fillers takes only the fillers out, so the diodes of a round find no free sites beside the pins and the
@@ -149,3 +156,52 @@ legalizer moves neighbouring cells (303,178 cells in its summary, up to 500 site
 detailed route then starts again from tens of thousands of violations (36,490 at iteration 0 of run 1's second
 route). Next step for the flow: keep the rows free of decaps until the antenna rounds are over (fill after them,
 as the reference flow does), so that a diode takes a free site and only its own net is routed again.
+
+Antenna stage and ECO on route run 2's detailed route (scripts of commits b611348 to 90b5f5b)
+------------------------------------------------------------------------------------------------
+
+The antenna rounds left detailed routing for a stage of their own (antenna.tcl), which reads route run 2's
+database before its rounds (5_2_droute.odb; droute.tcl's commands up to that database are unchanged since commit
+e7ab946, 7 threads). A rerun of that detailed route from 5_1_grt.odb, to show that it repeats, was stopped in its
+first iteration to free the cores, so that it repeats is not shown.
+
+First form of the stage, 8 threads: decaps and fill out (181,233 decaps), one repair iteration, detailed route,
+fill::
+
+    antenna: 188 nets with antenna violations after detailed route
+    [INFO GRT-0012] Found 405 antenna violations.
+    Total cells: 240 ... Diamond Move Success: 240 (100.00%)
+    [INFO GRT-0015] Inserted 972 diodes.
+        Completing 30% with 3326 violations.
+        Completing 90% with 8658 violations.
+    [ERROR DRT-1231] Pin u_intake.conn_configured\[124\]$_DFFE_PN0P_/RESET_B does not have access point
+
+With free sites, the legalizer placed every diode by a short move and moved no routed cell. The router stopped
+after about 10 minutes at a pin without an access point, on a net (net16346, a reset buffer's 40 loads) that the
+diodes had not touched. The retry freed that net's wires and ran global route incrementally before the router.
+That gave new guides to every net that the stopped route had changed, and the router's first pass then rose to
+46,540 violations at 60%, a route over the whole die again. The ECO trial below met the same pin and the same
+rise. Both runs were stopped. The retry now keeps the guides (reroute.tcl).
+
+ECO trial on the final database of route run 2 before its antenna rounds (6 threads; not a flow result)::
+
+    eco: before, extracted, ss setup WNS -0.722 ns TNS -96.407 ns, hold WNS 0.087 ns TNS 0.000 ns
+    eco: 181233 decaps removed with the fill
+    eco: sky130_fd_sc_hd__clkbuf_16 at port clk_core
+    [INFO RSZ-0034] Found 114 slew violations.
+    [INFO RSZ-0038] Inserted 35 buffers in 139 nets.
+    [INFO RSZ-0051] Resized 69 instances: 69 up, 0 up match, 0 down, 0 VT
+    [INFO RSZ-0049] Cloned 7 instances.
+    [INFO RSZ-0032] Inserted 46 hold buffers.
+    eco: after the edits, extracted and estimated, ss setup WNS 0.051 ns TNS 0.000 ns, hold WNS 0.185 ns TNS 0.000 ns
+    eco: after the edits, extracted and estimated, ff setup WNS 4.031 ns TNS 0.000 ns, hold WNS 0.050 ns TNS 0.000 ns
+    eco: 223 instances new, resized or moved, 540 nets to route again
+
+Repair on the extracted parasitics closes setup in a few hundred edits (estimated wires on the changed nets). The
+first ECO trial, with decaps left in the rows, failed legalization (DPL-0036), so the ECO takes them out as well.
+Its detailed route met DRT-1231 at the same pin as the antenna stage.
+
+Since every detailed route of this design is a pass of the router over the whole die (one to two hours at 7 to 8
+threads), the flow now routes once after the detailed route: the antenna stage only places the diodes, and the
+ECO stage's detailed route wires them together with its own edits. Further antenna rounds in the ECO stage are set
+by ECO_ANTENNA_ROUNDS, none by default.
