@@ -2,8 +2,8 @@
 #
 # Fill and decaps stand in the rows during detailed routing. A diode needs a free site beside the
 # gate it protects; with the rows full, legalization moved routed cells and the router started
-# again from about 36,000 violations. So the decaps and fill come out, and the diodes take free
-# sites. Every detailed route of this routed design runs the router's passes over the whole die
+# again from about 36,000 violations. So the fill, and the decaps beside the violating gates, come
+# out, and the diodes take free sites. Every detailed route of this routed design runs the router's passes over the whole die
 # (one to two hours), so the diodes' own wires are left to the ECO stage's detailed route, which
 # routes them together with its edits, and fill goes in there, last.
 
@@ -15,18 +15,26 @@ file mkdir $flow_dir/reports
 set_routing_layers -signal met1-met4 -clock met3-met4
 read_guides $flow_dir/5_route.guide
 
-# Decaps have only supply pins, so taking them out touches no signal route.
+# Decaps have only supply pins, so taking them out touches no signal route. Only those beside the
+# gates of violating nets come out (reroute.tcl), so that pin access elsewhere stays as routed.
+source [file dirname [info script]]/reroute.tcl
 remove_fillers
+set report $flow_dir/reports/5_2_droute_antennas.rpt
+set before [check_antennas -report_file $report]
+set handle [open $report]
+set pins [regexp -all -inline -line {^\s*Pin:\s+(\S+)/\S+} [read $handle]]
+close $handle
 set removed 0
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match sky130_fd_sc_hd__decap_* [[$inst getMaster] getName]]} {
-        odb::dbInst_destroy $inst
-        incr removed
-    }
+set freed 0
+foreach {- name} $pins {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} { set inst [[ord::get_db_block] findInst [string map {\\ {}} $name]] }
+    if {$inst eq "NULL"} { error "antenna report names no instance: $name" }
+    incr removed [free_room $inst 10]
+    incr freed
 }
-puts "antenna: $removed decaps removed with the fill"
+puts "antenna: $before nets with antenna violations after detailed route, $removed decaps removed beside $freed gate pins"
 
-set before [check_antennas]
 # On detailed routes the repair takes one iteration (GRT-0121).
 if {$before > 0} {
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -36,6 +44,6 @@ if {$before > 0} {
 set diodes [llength [lsearch -all [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}] sky130_fd_sc_hd__diode_2]]
 check_placement
 global_connect
-puts "antenna: $before nets with antenna violations after detailed route, $diodes diodes in the design, their new wires left to the ECO stage"
+puts "antenna: $diodes diodes in the design, their new wires left to the ECO stage"
 report_design_area
 write_db $flow_dir/5_route.odb

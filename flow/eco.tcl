@@ -56,17 +56,10 @@ set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# Decaps fill the rows like the fill cells do: both come out, so that new and resized cells find
-# free sites (with decaps left in, legalization failed: DPL-0036). Decaps have only supply pins.
+# Fill comes out; decaps come out only beside new and resized cells, after the edits (reroute.tcl).
+# With every decap left in, legalization failed (DPL-0036); with every decap taken out, pin access
+# changed all over the die.
 remove_fillers
-set decaps 0
-foreach inst [$block getInsts] {
-    if {[string match sky130_fd_sc_hd__decap_* [[$inst getMaster] getName]]} {
-        odb::dbInst_destroy $inst
-        incr decaps
-    }
-}
-puts "eco: $decaps decaps removed with the fill"
 
 # What each instance and net was before the edits, to find the nets to route again.
 proc snapshot {block} {
@@ -135,7 +128,18 @@ foreach fix $fixes {
 }
 report_slack "after the edits, extracted and estimated"
 
-# Unchanged cells are locked in legalization, so that only new and resized cells move.
+# Room beside each new or resized cell; unchanged cells are locked in legalization, so that only
+# new and resized cells move.
+set decaps 0
+set grown 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $insts_before $name] || [lindex [dict get $insts_before $name] 0] ne [[$inst getMaster] getName]} {
+        incr decaps [free_room $inst 10]
+        incr grown
+    }
+}
+puts "eco: $decaps decaps removed beside $grown new or resized cells"
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -156,6 +160,7 @@ dict for {name state} $insts_after {
 }
 set touched {}
 dict for {name pins} $nets_after {
+    if {[[$block findNet $name] isSpecial]} continue
     set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
     if {!$changed} {
         foreach pin $pins { if {[dict exists $moved [lindex [split $pin /] 0]]} { set changed 1; break } }

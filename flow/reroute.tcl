@@ -1,4 +1,5 @@
-# Detailed route of a database that is routed already and then edited (antenna.tcl, eco.tcl).
+# Detailed route of a database that is routed already and then edited (antenna.tcl, eco.tcl), and
+# room for the edits among the decaps.
 #
 # The router can stop with DRT-1231, a pin without an access point, on a net that kept its old
 # wires: the pin is reached where no access point is left once cells or diodes stand beside it.
@@ -9,7 +10,7 @@ proc route_again {drc_report} {
     set block [ord::get_db_block]
     for {set attempt 1} {1} {incr attempt} {
         set routing ""
-        if {![catch { tee -variable routing { detailed_route -output_drc $drc_report -verbose 1 } } message]} {
+        if {![catch { tee -variable routing "detailed_route -output_drc $drc_report -verbose 1" } message]} {
             return $routing
         }
         set pins [regexp -all -inline {Pin (\S+) does not have access point} $routing]
@@ -25,4 +26,42 @@ proc route_again {drc_report} {
         }
         puts "reroute: pin access failed at [llength $freed] pins, their nets routed again: [lrange $freed 0 9]"
     }
+}
+
+# Room for a new or larger cell, or a diode, in rows full of decaps: the decaps within MARGIN um
+# beside the instance, in its row and the rows above and below, come out. Taking every decap out
+# changed the pin access of cells all over the die: the next detailed route started again from
+# thousands of violations, and stopped at a pin without an access point (DRT-1231).
+proc index_decaps {} {
+    set ::decap_rows [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match sky130_fd_sc_hd__decap_* [[$inst getMaster] getName]]} {
+            set b [$inst getBBox]
+            dict lappend ::decap_rows [$b yMin] [list [$b xMin] [$b xMax] $inst]
+        }
+    }
+}
+proc free_room {inst margin} {
+    if {![info exists ::decap_rows]} { index_decaps }
+    set box [$inst getBBox]
+    set dx [ord::microns_to_dbu $margin]
+    set dy [expr {[$box yMax] - [$box yMin]}]
+    set x0 [expr {[$box xMin] - $dx}]
+    set x1 [expr {[$box xMax] + $dx}]
+    set removed 0
+    foreach y [list [expr {[$box yMin] - $dy}] [$box yMin] [$box yMax]] {
+        if {![dict exists $::decap_rows $y]} continue
+        set kept {}
+        foreach entry [dict get $::decap_rows $y] {
+            lassign $entry xmin xmax decap
+            if {$xmax <= $x0 || $xmin >= $x1} {
+                lappend kept $entry
+            } else {
+                odb::dbInst_destroy $decap
+                incr removed
+            }
+        }
+        dict set ::decap_rows $y $kept
+    }
+    return $removed
 }
