@@ -130,16 +130,17 @@ report_slack "after the edits, extracted and estimated"
 
 # Room beside each new or resized cell; unchanged cells are locked in legalization, so that only
 # new and resized cells move.
-set decaps 0
-set grown 0
+# The list is made first: a decap taken out must not be visited after.
+set grown {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $insts_before $name] || [lindex [dict get $insts_before $name] 0] ne [[$inst getMaster] getName]} {
-        incr decaps [free_room $inst 10]
-        incr grown
+        lappend grown $inst
     }
 }
-puts "eco: $decaps decaps removed beside $grown new or resized cells"
+set decaps 0
+foreach inst $grown { incr decaps [free_room $inst 10] }
+puts "eco: $decaps decaps removed beside [llength $grown] new or resized cells"
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
