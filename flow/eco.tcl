@@ -5,6 +5,7 @@
 #   resize INSTANCE MASTER       swap an instance to another drive of the same function
 #   buffer PIN MASTER            put a buffer in front of a load pin, as for a hold fix
 #   port PORT MASTER             put a buffer right inside an input port, in front of all its loads
+#   reroute PIN                  route the net on this pin again, from its guides
 #   repair setup MARGIN_NS       repair_timing -setup on the extracted parasitics of 6_final
 #   repair hold MARGIN_NS        repair_timing -hold (buffers only), setup kept
 #   repair design                repair_design (slew, capacitance, fanout)
@@ -39,6 +40,7 @@ foreach line [split [read $handle] \n] {
         if {$value ni $approved} { error "ECO list: $value is not an approved cell" }
     } elseif {$kind eq "repair" && $what in {setup hold} && [llength $words] == 3 && [string is double -strict $value]} {
     } elseif {$kind eq "repair" && $what eq "design" && [llength $words] == 2} {
+    } elseif {$kind eq "reroute" && [llength $words] == 2} {
     } else {
         error "ECO list: cannot read '$line'"
     }
@@ -79,6 +81,7 @@ lassign [snapshot $block] insts_before nets_before
 global_route -start_incremental
 
 set index 0
+set reroute {}
 foreach fix $fixes {
     lassign $fix kind target master
     if {$kind eq "resize"} {
@@ -97,6 +100,11 @@ foreach fix $fixes {
         insert_buffer -buffer_cell $master -load_pins $pin -location [list $x $y] \
             -buffer_name eco_hold_$index -net_name eco_hold_net_$index
         puts "eco: $master in front of $target"
+    } elseif {$kind eq "reroute"} {
+        set iterm [$block findITerm $target]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "ECO list: no pin of a net $target" }
+        lappend reroute [$iterm getNet]
+        puts "eco: net [[$iterm getNet] getName] on $target routed again"
     } elseif {$kind eq "port"} {
         set bterm [$block findBTerm $target]
         if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} { error "ECO list: no input port $target" }
@@ -168,6 +176,7 @@ dict for {name pins} $nets_after {
     }
     if {$changed} { lappend touched [$block findNet $name] }
 }
+foreach net $reroute { if {$net ni $touched} { lappend touched $net } }
 foreach net $touched { if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] } }
 puts "eco: [dict size $moved] instances new, resized or moved, [llength $touched] nets to route again"
 global_route -end_incremental
