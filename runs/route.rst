@@ -205,3 +205,32 @@ Since every detailed route of this design is a pass of the router over the whole
 threads), the flow now routes once after the detailed route: the antenna stage only places the diodes, and the
 ECO stage's detailed route wires them together with its own edits. Further antenna rounds in the ECO stage are set
 by ECO_ANTENNA_ROUNDS, none by default.
+
+Flow runs of the antenna and ECO stages (12 threads, from route run 2's 5_2_droute.odb)
+-----------------------------------------------------------------------------------------
+
+ECO run 1 (commit 90b5f5b): the antenna stage took every decap out and placed 972 diodes (16,855 in the design);
+the final database had setup -0.773 ns (TNS -59.7 ns) and hold -0.195 ns at ss, -0.127 ns at ff, before the
+diodes' wires were routed. The ECO's edits (277 instances, 608 nets) gave +0.057 ns estimated; its detailed route
+met DRT-1231 at the same reset pin, and the retry in the same session kept the router's state from the stopped
+route::
+
+    [INFO DRT-0199]   Number of violations = 31354.
+    [INFO DRT-0199]   Number of violations = 16818.
+    ...                                      13277, 12806, 12691, 12689, 12683, then 12681 to iteration 64
+    eco: after, extracted, ss setup WNS -0.477 ns TNS -23.345 ns, hold WNS 0.228 ns TNS 0.000 ns
+    eco: after, extracted, ff setup WNS 3.797 ns TNS 0.000 ns, hold WNS 0.042 ns TNS 0.000 ns
+    eco: 12681 routing violations, 29 nets with antenna violations
+
+From iteration 10 on, each iteration took no time: the router found no work, and the 11,636 markers of its report
+(10,000 shorts, 1,626 metal spacing) lay all over the die, many on the new clk_core net and the new test-pin
+buffer nets. That database is not usable.
+
+ECO run 2 (commit 0d35126) took out only the decaps beside the violating gates (5,009 beside 953 pins) and beside
+the ECO's new and resized cells (687 beside 277). The router still rose to 13,284 violations in its first pass
+and still stopped at the same pin (DRT-1231). So taking every decap out was not the cause of either, and the
+comments of reroute.tcl and antenna.tcl that say so are wrong; the first pass over a routed and edited database
+counts thousands of violations either way. The run was stopped before its retry.
+
+ECO run 3 (commit fc7fd40) names that pin in the fix list, so its net loses its wires before the one detailed
+route of the stage.
