@@ -147,3 +147,23 @@ uncertainty; placed figures use estimated wires and ideal clocks. A dash means t
      - 0 before the antenna rounds; 256 antenna pin violations
      - -
      - route.rst
+   * - ECO run 1, every decap out, retry after DRT-1231 (scripts of 90b5f5b)
+     - df32996
+     - ECO detailed route (stalled)
+     - -0.477 extracted
+     - -23.3 extracted
+     - +0.042 at ff
+     - -
+     - 12,681 router violations; 29 antenna nets
+     - -
+     - route.rst
+   * - ECO run 3 and whole sign-off run (scripts of fc7fd40)
+     - df32996
+     - GDS, sign-off
+     - -0.823 (sign-off, ss)
+     - -48.5 (sign-off, ss)
+     - met (sign-off); +0.046 at ff in the flow
+     - -
+     - 0 router violations; 30 antenna nets; sign-off DRC and LVS pass
+     - 1,030,770 (sign-off); 5,504,004 with fill, decaps and diodes in the flow
+     - route.rst, signoff.csv

@@ -234,3 +234,29 @@ counts thousands of violations either way. The run was stopped before its retry.
 
 ECO run 3 (commit fc7fd40) names that pin in the fix list, so its net loses its wires before the one detailed
 route of the stage.
+
+ECO run 3, results. The antenna stage took out 5,009 decaps beside 953 pins of the 188 violating nets, placed 972
+diodes (326 cells legalized, all by short moves), and the ECO's one detailed route, on 12 threads, ran without a
+stop::
+
+    eco: net net16346 on u_intake.conn_configured\[124\]$_DFFE_PN0P_/RESET_B routed again
+    eco: after the edits, extracted and estimated, ss setup WNS 0.057 ns TNS 0.000 ns, hold WNS 0.174 ns TNS 0.000 ns
+    eco: 687 decaps removed beside 277 new or resized cells
+    eco: 277 instances new, resized or moved, 609 nets to route again
+    [INFO DRT-0199]   Number of violations = 19344.
+    ...                                      4347, 3474, 804, 308, 110, 25, 13, 13
+    [INFO DRT-0199]   Number of violations = 0.
+    eco: after, extracted, ss setup WNS -0.813 ns TNS -47.428 ns, hold WNS 0.218 ns TNS 0.000 ns
+    eco: after, extracted, ff setup WNS 3.804 ns TNS 0.000 ns, hold WNS 0.046 ns TNS 0.000 ns
+    eco: 0 routing violations, 30 nets with antenna violations
+    Design area 5504004 um^2 87% utilization.
+
+The route took about 35 minutes. Setup on the ECO's own extraction is 0.87 ns worse than the repair's estimate:
+the worst endpoints are again copied clock gates' enables (u_arbiter.g_entry[1].u_gate copies), and the worst
+path ends in a rebuffer (buf_6, 0.235 pF) and a buf_16 wire buffer (0.205 pF) that the repair placed on estimated
+wires. The ECO's report lists 814 pins over the slew limit (444 of them antenna diode pins, 78 SCE pins, the
+wmask0 pins of u_walker.u_list_store_2 at 3.91 ns) and 23 over a capacitance limit; the test-pin nets are no longer
+among the worst (68 ns before). A second ECO pass on this database's extraction, with repair_design and setup
+repair, is the next step; it has not run.
+
+Layout picture of this database: final_fc7fd40.png (flow/eco.tcl of commit fc7fd40, scripts/layout_image.tcl).

@@ -6,17 +6,19 @@ host memory and sends Data-Out PDUs (RFC 7143, section 11.7) with header and dat
 each PDU to its connection's TCP send window. It is one flat block in sky130_fd_sc_hd, restricted to the fab's
 yield-approved cell subset, at 78.125 MHz, with ten OpenRAM SRAM macros from the kit.
 
-![Placed design, commit 93b9353: logic in the west region, SRAM tiers against the east edge](runs/place_93b9353.png)
+![ECO database, flow of commit fc7fd40: logic in the west region, SRAM tiers against the east edge](runs/final_fc7fd40.png)
 
 ## Status
 
 The RTL is complete at full size with all ten macros, the testbench passes on it, and the RTL is frozen at commit
 df32996 with the outline that 46% starting utilization gives for its netlist (Napoli-WDE Specification, Outline).
-The design is **not signed off**: it has been synthesized, floorplanned, scan-stitched, placed, given its clock tree
-(setup met at ss, hold met at ss and ff), globally routed with no overflow and detailed-routed to no violations
-(route runs 1 and 2, before their antenna rounds), but the final database, GDS and a whole `signoff` run of the frozen
-netlist through the committed flow are still to come, so every layout, timing and power check of sign-off is open
-(listed in signoff/pending). Figures below come from the RTL of commit df32996 (placement run 4 in
+The design is **not signed off**. The committed flow runs from a clean checkout to GDS: detailed route, antenna
+diodes, final database, and one ECO pass with its own detailed route (0 routing violations). The whole `signoff`
+run of that GDS (flow scripts of commit fc7fd40, recorded in runs/signoff.csv) fails four checks, which stay open
+in signoff/pending: slack (setup -0.823 ns at ss, at copied clock gates' enables), electrical (813 pins over the
+slew limit and 23 over a capacitance limit at ss), antenna (30 nets) and clocks (one clk_core port register 3 ps
+outside the port-skew window). The kit's DRC deck finds nothing in the GDS (SRAMs as black boxes; density not
+checked), and LVS matches. Figures below come from the RTL of commit df32996 (placement run 4 in
 runs/placement.rst) unless a row names another run.
 
 Closed:
@@ -29,44 +31,60 @@ Closed:
 - the four-state reset check on the RTL and the synthesized netlist; scan shift through all eight chains on the
   placed netlist
 - RTL freeze, with the outline stated in the specification and held by goals in signoff/napoli_wde.toml
+- in the whole sign-off run of the ECO database (flow of fc7fd40), these checks pass: gate simulation, equivalence,
+  RTL match, structure, crossings, placement, macros, grid, routing, power, IR drop, LVS, corners, parasitics,
+  sdc, constrained and exceptions (and lock, design, size, bench, coverage, mutants, goals)
+- the project's own checks on the ECO database and netlist (run beside the sign-off run): approved cells only in
+  the synthesized, final and ECO netlists and the ECO database; floorplan; hold buffers 1.31% of the standard-cell
+  area (2,704 buffers, 13,533 um2); scan shift through all eight chains on the ECO netlist (12,696 cycles of
+  40 ns); four-state reset
+- hand-off views from the same database with `make handoff`: netlist, abstract LEF, SDC, SPEF, GDS, and one timing
+  model for each of ss, tt and ff, each written in a session with only that corner loaded
 
 Open:
+- setup at ss: -0.823 ns, 212 of 35,417 endpoints, at copied clock gates' enables. The ECO's repair reached +0.057
+  ns on estimated wires of the changed nets, 0.87 ns better than its own extraction after routing. Next: a second
+  ECO pass on the routed extraction (runs/route.rst, ECO run 3)
+- electrical: 813 pins over the slew limit and 23 over a capacitance limit at ss (444 of the slew pins are antenna
+  diodes on slow nets; worst the wmask0 pins of one SRAM, 3.91 ns)
+- antenna: 30 nets over the ratio after the ECO's route. Each further repair round is another pass of the router
+  over the whole die (about 35 minutes on 12 threads), and the flow runs none by default
+- clocks: u_arbiter.cmd_datasn[19] is clocked 0.503 ns before the clk_core mean of the port registers (at most 0.5)
 - standard cells are 87,440 against the planned 36,000 at the lowest accepted slot count; an area-oriented mapping
   came to 67,930 but missed placed setup by 6.8 ns (runs/trial_synthesis.rst)
-- final database, GDS, hand-off views, the ECO stage's first run and the whole sign-off run; flat timing across a
-  hierarchy does not apply, because the block is one level
-- antenna rounds after detailed routing are slow: the diodes' legalization moves cells under routed nets, so each
-  round's detailed route starts again from tens of thousands of violations (runs/route.rst, run 1)
-- setup at global route is -0.026 ns at ss with the repair after the antenna diodes, but -0.722 ns (TNS -96.4 ns) on
-  extracted wires after detailed routing, at the enables of copied clock gates that are clocked early (route run 2);
-  left to the ECO on the routed database and to the tree
+- the detailed route of route run 2 (5_2_droute.odb, 7 threads), which the later stages start from, was not
+  repeated from its global route to show that it repeats; a rerun was stopped in its first iteration
+- every detailed route on the routed database stopped at one reset pin without an access point (DRT-1231) until
+  the ECO list named that pin; a retry in the same session stalls (runs/route.rst)
+- droute.tcl names its DRC report inside braces that the command does not substitute, so that stage's report is
+  written to a file named `$drc_report` in the working folder
+- the comments of flow/reroute.tcl and flow/antenna.tcl say that taking every decap out caused DRT-1231 and the
+  first pass's violations; ECO run 2 showed that it did not
 - the SDC sets no clock-path transition limit (set_max_transition applies to the design only), so the clock slew
   measurement at every tree pin that such a limit calls for does not apply; sign-off's own clock-pin slew limit
-  (150 ps at tt) stands
-- clk_core port registers spread -0.31 to +0.38 ns around the clock mean at ss on the finished tree, at the edge of
-  sign-off's window for the east egress registers (runs/route.rst)
+  (150 ps at tt) passes
 - the global route of placement run 4 stops with the router's internal error GRT-0228 (runs/placement.rst)
 
 ## Targets and measured results
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clk_core setup at ss, 1.60 V, 100 C | 12.8 ns, 0.4 ns uncertainty, 5% OCV | +0.465 ns placed, estimated wires, ideal clocks (TNS 0); -0.026 ns (TNS -0.035 ns) at global route with the tree; -0.722 ns (TNS -96.4 ns) on extracted wires after detailed route, before antenna rounds and ECO; both route run 2 (scripts of e7ab946) | runs/placement.rst, run 4; runs/route.rst |
-| hold at ff, 50 ps uncertainty | no violation | +0.043 ns after the tree, estimated wires; +0.041 ns (worst of ss and ff) at global route; +0.026 ns at ff on extracted wires after detailed route (before antenna rounds and ECO); route run 2 | runs/route.rst |
+| clk_core setup at ss, 1.60 V, 100 C | 12.8 ns, 0.4 ns uncertainty, 5% OCV | +0.465 ns placed, estimated wires, ideal clocks (TNS 0); -0.026 ns at global route with the tree (route run 2); sign-off: -0.823 ns (212 endpoints, 48.5 ns in all) on the ECO database, flow of fc7fd40 | runs/placement.rst, run 4; runs/route.rst; runs/signoff.csv |
+| hold at ff, 50 ps uncertainty | no violation | +0.043 ns after the tree, estimated wires; sign-off: +0.045 ns, met in both modes at every corner on the ECO database, flow of fc7fd40 | runs/route.rst; runs/signoff.csv |
 | clk_rx | 16.0 ns | +4.58 ns placed | runs/placement.rst, run 4 |
-| scan shift | 25 MHz, 40 ns | all eight chains shift in simulation of the frozen placement (make check-scan); not timed on the routed layout | runs/placement.rst, run 4 |
+| scan shift | 25 MHz, 40 ns | all eight chains shift in simulation of the ECO netlist, flow of fc7fd40 (make check-scan); shift-mode timing is part of the sign-off slack check, which fails on func-mode setup only | make signoff |
 | port budgets | desc/sts 4.5, rdreq/rdat 5.8, rx 8.0 of 16, pdu 6.4 ns | SDC holds them (early sign-off sdc PASS) | build of the ci target |
 | west-to-east data beat | at most 6 cycles | 6 (FIGURE data_latency_cycles) | bench test=workload |
 | payload throughput | at least 4,000 Mb/s | 4,934 Mb/s | bench test=workload |
 | 8 KB PDU with both digests | at most 1,031 cycles | 1,031 | bench test=workload |
 | starting utilization | 46% at 1.5:1 | 46.0%, core 3,073.26 x 2,048.16 um, die 3,103.62 x 2,075.36 um (frozen) | runs/placement.rst, run 4 |
 | standard cells | about 36,000 | 87,440 without buffers and ties (91,781 in all), BURST_SLOTS 8 | runs/placement.rst, run 4 |
-| routing layers | signals li1 to met4, met5 power only | detailed route on met1 to met4 (li1 inside cells), no violations before the antenna rounds, route run 1 | runs/route.rst |
+| routing layers | signals li1 to met4, met5 power only | detailed route on met1 to met4 (li1 inside cells), 0 violations after the ECO's route; sign-off routing passes, flow of fc7fd40 | runs/route.rst; runs/signoff.csv |
 | global route | no overflow | 0 after the tree, route runs 1 and 2 (38.9% of met1 to met4); the placed design's own global route of run 4 stops with GRT-0228 | runs/route.rst, runs/placement.rst |
-| static IR drop | within 3% per rail, 6 mW per SRAM | not measured | |
-| hold buffers | under 8% of standard-cell area | 1.39% after the tree (RTL 93b9353, make check-hold) | runs/clock_tree.rst |
-| approved cells | no other instance in any netlist or database | synthesized netlist and placed database pass check-cells | ci target |
-| sign-off | SIGNOFF PASS | not run in whole | |
+| static IR drop | within 3% per rail, 6 mW per SRAM | sign-off ir passes (static, supplies fed over their met5 pin shapes), flow of fc7fd40 | runs/signoff.csv |
+| hold buffers | under 8% of standard-cell area | 1.39% after the tree (RTL 93b9353); 1.31% (2,704 buffers) on the ECO database, flow of fc7fd40 (make check-hold) | runs/clock_tree.rst |
+| approved cells | no other instance in any netlist or database | synthesized, final and ECO netlists and the ECO database pass check-cells, flow of fc7fd40 | make signoff |
+| sign-off | SIGNOFF PASS | not passed: the whole run of the ECO database (flow of fc7fd40) ends SIGNOFF FAIL on slack, electrical, antenna and clocks (listed open) and on pending rows of checks that now pass, since removed | runs/signoff.csv |
 
 ## Layout of the repository
 
