@@ -131,14 +131,14 @@ ci:
 # Full sign-off from a clean checkout: every stage to GDS, the command, then the project's own checks.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: $(FLOW_DIR)/7_eco.gds $(FLOW_DIR)/final.png
+signoff: $(FLOW_DIR)/$(SIGNOFF_STAGE).gds $(FLOW_DIR)/final.png
 	@failed=; \
 	signoff run signoff/napoli_wde.toml -j 8 $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	scripts/check_cells $(CELLS_DIR)/approved.txt $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/6_final.v $(FLOW_DIR)/7_eco.v \
-	    $(FLOW_DIR)/7_eco.odb || failed="$$failed check-cells"; \
+	    $(FLOW_DIR)/$(SIGNOFF_STAGE).v $(FLOW_DIR)/$(SIGNOFF_STAGE).odb || failed="$$failed check-cells"; \
 	$(MAKE) check-floorplan || failed="$$failed check-floorplan"; \
 	$(MAKE) check-hold || failed="$$failed check-hold"; \
-	$(MAKE) check-scan SCAN_NETLIST=$(FLOW_DIR)/7_eco.v || failed="$$failed check-scan"; \
+	$(MAKE) check-scan SCAN_NETLIST=$(FLOW_DIR)/$(SIGNOFF_STAGE).v || failed="$$failed check-scan"; \
 	$(MAKE) check-reset || failed="$$failed check-reset"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: the command and every own check passed"

@@ -2,8 +2,9 @@
 
 .PHONY: cts route final gds eco handoff check-hold check-hold-failing
 
-# The ECO stage's database and GDS are the ones that sign-off reads (signoff/napoli_wde.toml, [files]).
-SIGNOFF_STAGE := 7_eco
+# The second ECO pass's database and GDS are the ones that sign-off reads (signoff/napoli_wde.toml,
+# [files]).
+SIGNOFF_STAGE := 8_eco
 
 # Detailed routing starts only when global routing leaves timing at least this close. The antenna
 # diodes load the long nets (0.3 ns of setup on the frozen netlist), so route.tcl repairs once more
@@ -88,12 +89,17 @@ gds: $(FLOW_DIR)/6_final.gds
 $(FLOW_DIR)/%.gds: $(FLOW_DIR)/%.def $(FLOW_DIR)/klayout.lyt $(KIT_GDS) | $(LOGS)
 	$(PYTHON_EXE) -c "$$stream_gds" $< $@ $(FLOW_DIR)/klayout.lyt napoli_wde $(KIT_GDS) 2>&1 | tee $(LOGS)/$*_gds.log
 
-# ECO on the routed database, from a list of fixes and repairs
+# ECO on the routed database, from a list of fixes and repairs; a second pass repairs on the first
+# one's extraction, with its own list
 ECO_LIST ?= eco/fixes.txt
-eco: $(FLOW_DIR)/7_eco.gds
+ECO_LIST_2 ?= eco/fixes_2.txt
+eco: $(FLOW_DIR)/$(SIGNOFF_STAGE).gds
 $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/7_eco.def $(FLOW_DIR)/7_eco.v &: $(call hashes,flow/eco.tcl flow/reroute.tcl $(FLOW_DIR)/6_final.odb $(ECO_LIST) $(CELLS_DIR)/approved.txt) $(STAGE_INPUTS) $(SDC_INPUTS) | $(LOGS)
-	ECO_LIST=$(ECO_LIST) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco.log
+	ECO_FROM=6_final ECO_TO=7_eco ECO_LIST=$(ECO_LIST) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco.log
 	grep '^eco:' $(LOGS)/7_eco.log
+$(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/8_eco.def $(FLOW_DIR)/8_eco.v &: $(call hashes,flow/eco.tcl flow/reroute.tcl $(FLOW_DIR)/7_eco.odb $(ECO_LIST_2) $(CELLS_DIR)/approved.txt) $(STAGE_INPUTS) $(SDC_INPUTS) | $(LOGS)
+	ECO_FROM=7_eco ECO_TO=8_eco ECO_LIST=$(ECO_LIST_2) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/8_eco.log
+	grep '^eco:' $(LOGS)/8_eco.log
 
 # Hand-off views, each timing model in a session of its own
 HANDOFF_DIR ?= build/handoff

@@ -1,21 +1,30 @@
 # ECO on the routed database: fixes from a list, timing repair on the extracted parasitics,
 # incremental global route, detailed route of the nets whose pins changed or moved, antenna
-# repair, fill, and the database, DEF, netlist and extracted timing again. The list (ECO_LIST)
-# holds one fix a line, and may hold none:
+# repair, fill, and the database, DEF, netlist and extracted timing again. ECO_FROM names the stage
+# that the ECO starts from (its database and extracted parasitics, ECO_FROM_{ss,ff}.spef), ECO_TO
+# the stage that it writes; a second pass starts from the first one's database and extraction.
+# The list (ECO_LIST) holds one fix a line, and may hold none:
 #   resize INSTANCE MASTER       swap an instance to another drive of the same function
 #   buffer PIN MASTER            put a buffer in front of a load pin, as for a hold fix
+#   clock PIN MASTER             put a clock buffer in front of a register's clock pin, to clock it later
 #   port PORT MASTER             put a buffer right inside an input port, in front of all its loads
+#   split NET SIZE_UM MASTER     give each SIZE_UM square of the net's loads, away from its driver,
+#                                a driver of its own: a copy of the driver when MASTER is its cell
+#                                (a tie cell), or else a MASTER buffer fed from the net
 #   reroute PIN                  route the net on this pin again, from its guides
-#   repair setup MARGIN_NS       repair_timing -setup on the extracted parasitics of 6_final
+#   parasitics placement         nets that the repairs change are estimated from placement; without
+#                                this line they have no wire parasitics in the repairs (EST-0027)
+#   repair setup MARGIN_NS       repair_timing -setup on the extracted parasitics
 #   repair hold MARGIN_NS        repair_timing -hold (buffers only), setup kept
 #   repair design                repair_design (slew, capacitance, fanout)
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/reroute.tcl
-load_design $flow_dir/6_final.odb
+set from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "6_final"}]
+set to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "7_eco"}]
+load_design $flow_dir/$from.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
-foreach corner {ss ff} { read_spef -corner $corner $flow_dir/6_final_$corner.spef }
 set block [ord::get_db_block]
 set approved [split [string trim [read [open $::env(CELLS_DIR)/approved.txt]]] \n]
 
@@ -28,6 +37,71 @@ proc report_slack {label} {
     }
 }
 
+# The point of a row nearest to a point: the middle of an SRAM's pins lies inside the SRAM, where
+# no row is, and the rows beside its halo are cut short.
+proc nearest_row_point {x y} {
+    set best {}
+    foreach row [[ord::get_db_block] getRows] {
+        set b [$row getBBox]
+        set dx [expr {max([$b xMin] - $x, 0, $x - [$b xMax])}]
+        set dy [expr {max([$b yMin] - $y, 0, $y - [$b yMax])}]
+        if {![llength $best] || $dx + $dy < [lindex $best 0]} {
+            set best [list [expr {$dx + $dy}] [expr {min(max($x, [$b xMin]), [$b xMax] - 5000)}] [$b yMin]]
+        }
+    }
+    return [lrange $best 1 2]
+}
+
+# Loads of a net in squares of SIZE um: the driver's square keeps the net, and each other square
+# gets a driver of its own at the middle of its loads: a copy of the driver when MASTER is the
+# driver's cell (a constant net that spans the die had a slew of up to 3.9 ns behind one tie
+# cell, which repair_design left as it was), or else a MASTER buffer fed from the net. Returns
+# the number of parts.
+proc split_loads {net size master} {
+    set block [ord::get_db_block]
+    set stanet [sta::find_net [$net getName]]
+    set drivers [sta::net_driver_pins $stanet]
+    if {[llength $drivers] != 1 || [llength [$net getBTerms]]} {
+        error "ECO list: net [$net getName] needs one driver and no port to be split"
+    }
+    set driver [sta::sta_to_db_pin [lindex $drivers 0]]
+    set grid [ord::microns_to_dbu $size]
+    lassign [$driver getAvgXY] - x y
+    set home [list [expr {$x / $grid}] [expr {$y / $grid}]]
+    set squares [dict create]
+    foreach pin [sta::net_load_pins $stanet] {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+        set key [list [expr {$x / $grid}] [expr {$y / $grid}]]
+        if {$key ne $home} { dict lappend squares $key $pin }
+    }
+    set tie [expr {[[[$driver getInst] getMaster] getName] eq $master}]
+    if {$tie && ![string match *__conb_* $master]} { error "ECO list: net [$net getName] is driven by $master, which is no tie cell" }
+    dict for {key pins} $squares {
+        incr ::split_index
+        set sx 0; set sy 0
+        foreach pin $pins { lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y; incr sx $x; incr sy $y }
+        lassign [nearest_row_point [expr {$sx / [llength $pins]}] [expr {$sy / [llength $pins]}]] x y
+        if {$tie} {
+            set inst [odb::dbInst_create $block [[$driver getInst] getMaster] eco_tie_$::split_index]
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            set new [odb::dbNet_create $block eco_tie_net_$::split_index]
+            [$inst findITerm [[$driver getMTerm] getName]] connect $new
+            foreach pin $pins {
+                set iterm [sta::sta_to_db_pin $pin]
+                $iterm disconnect
+                $iterm connect $new
+            }
+        } else {
+            insert_buffer -buffer_cell $master -load_pins $pins \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name eco_split_$::split_index -net_name eco_split_net_$::split_index
+        }
+    }
+    return [expr {[dict size $squares] + 1}]
+}
+set ::split_index 0
+
 # fixes
 set handle [open $::env(ECO_LIST)]
 set fixes {}
@@ -36,8 +110,11 @@ foreach line [split [read $handle] \n] {
     if {$line eq ""} continue
     set words [regexp -all -inline {\S+} $line]
     lassign $words kind what value
-    if {$kind in {resize buffer port} && [llength $words] == 3} {
+    if {$kind in {resize buffer clock port} && [llength $words] == 3} {
         if {$value ni $approved} { error "ECO list: $value is not an approved cell" }
+    } elseif {$kind eq "split" && [llength $words] == 4 && [string is double -strict $value]} {
+        if {[lindex $words 3] ni $approved} { error "ECO list: [lindex $words 3] is not an approved cell" }
+    } elseif {$kind eq "parasitics" && $what eq "placement" && [llength $words] == 2} {
     } elseif {$kind eq "repair" && $what in {setup hold} && [llength $words] == 3 && [string is double -strict $value]} {
     } elseif {$kind eq "repair" && $what eq "design" && [llength $words] == 2} {
     } elseif {$kind eq "reroute" && [llength $words] == 2} {
@@ -47,8 +124,16 @@ foreach line [split [read $handle] \n] {
     lappend fixes $words
 }
 close $handle
-puts "eco: [llength $fixes] fixes from $::env(ECO_LIST)"
-report_slack "before, extracted"
+puts "eco: [llength $fixes] fixes from $::env(ECO_LIST), $from to $to"
+
+# Placement estimates first, for every net; the extraction then replaces them on every net that it
+# holds, and the repairs estimate again only the nets that they change.
+set estimated [expr {[lsearch -exact $fixes {parasitics placement}] >= 0}]
+proc read_parasitics {} {
+    if {$::estimated} { estimate_parasitics -placement }
+    foreach corner {ss ff} { read_spef -corner $corner $::flow_dir/${::from}_$corner.spef }
+    set ::parasitics_stale 0
+}
 
 # Signals stay on met1 to met4, with the adjustments of the main route.
 set_routing_layers -signal met1-met4 -clock met3-met4
@@ -80,26 +165,42 @@ proc snapshot {block} {
 lassign [snapshot $block] insts_before nets_before
 global_route -start_incremental
 
+# With estimates, any edit of the database outside a repair (taking out fill, a split, a resize)
+# leaves them in a state that the next repair refuses (EST-0104): they are made after the fill
+# comes out, and made again, with the extraction read once more, after such edits.
+read_parasitics
+if {$estimated} { puts "eco: nets that the repairs change are estimated from placement" }
+report_slack "before, extracted"
+
 set index 0
 set reroute {}
 foreach fix $fixes {
     lassign $fix kind target master
+    if {$kind eq "parasitics"} continue
+    if {$kind ni {split resize} && $parasitics_stale} { read_parasitics }
     if {$kind eq "resize"} {
         set inst [$block findInst $target]
         if {$inst eq "NULL"} { error "ECO list: no instance $target" }
         set old [[$inst getMaster] getName]
         if {![$inst swapMaster [[ord::get_db] findMaster $master]]} { error "ECO list: $target cannot become $master" }
         puts "eco: $target from $old to $master"
-    } elseif {$kind eq "buffer"} {
+        set parasitics_stale $estimated
+    } elseif {$kind in {buffer clock}} {
         set pin [get_pins -quiet $target]
         if {![llength $pin]} { error "ECO list: no pin $target" }
         set iterm [$block findITerm $target]
         incr index
         set x [ord::dbu_to_microns [lindex [$iterm getAvgXY] 1]]
         set y [ord::dbu_to_microns [lindex [$iterm getAvgXY] 2]]
+        set name [expr {$kind eq "clock" ? "eco_clock" : "eco_hold"}]
         insert_buffer -buffer_cell $master -load_pins $pin -location [list $x $y] \
-            -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+            -buffer_name ${name}_$index -net_name ${name}_net_$index
         puts "eco: $master in front of $target"
+    } elseif {$kind eq "split"} {
+        set net [$block findNet $target]
+        if {$net eq "NULL"} { error "ECO list: no net $target" }
+        puts "eco: net $target split into [split_loads $net $master [lindex $fix 3]] parts"
+        set parasitics_stale $estimated
     } elseif {$kind eq "reroute"} {
         set iterm [$block findITerm $target]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "ECO list: no pin of a net $target" }
@@ -134,6 +235,7 @@ foreach fix $fixes {
         repair_timing -hold -hold_margin $master -allow_setup_violations
     }
 }
+if {$parasitics_stale} { read_parasitics }
 report_slack "after the edits, extracted and estimated"
 
 # Room beside each new or resized cell; unchanged cells are locked in legalization, so that only
@@ -161,6 +263,32 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
+# A dry run (ECO_DRY=1) judges a list on the legalized edits and stops: nothing is routed or written.
+proc count_violators {report} {
+    set counts {}
+    foreach check {max_slew max_capacitance} {
+        set handle [open $report]
+        set in 0
+        set n 0
+        foreach line [split [read $handle] \n] {
+            if {[regexp {^(max slew|max capacitance)$} $line -> name]} { set in [expr {[string map {" " _} $name] eq $check}] }
+            if {$in && [regexp {VIOLATED} $line]} { incr n }
+        }
+        close $handle
+        lappend counts $check $n
+    }
+    return $counts
+}
+if {[info exists ::env(ECO_DRY)] && $::env(ECO_DRY)} {
+    report_slack "dry run, legalized, extracted and estimated"
+    set report $flow_dir/reports/${to}_dry.rpt
+    report_check_types -max_slew -max_capacitance -violators > $report
+    report_checks -scenes ss -path_delay max -group_path_count 50 -format end >> $report
+    report_checks -scenes ss -path_delay max -format full_clock_expanded -fields {fanout cap slew} -digits 3 >> $report
+    puts "eco: dry run, violators at both corners (each pin once a corner and check, SRAM pins at their 0.04 ns view limit included): [count_violators $report]"
+    exit
+}
+
 # Nets whose pins changed, or whose instances changed or moved, lose their wires and are routed again.
 lassign [snapshot $block] insts_after nets_after
 set moved {}
@@ -181,7 +309,7 @@ foreach net $touched { if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net
 puts "eco: [dict size $moved] instances new, resized or moved, [llength $touched] nets to route again"
 global_route -end_incremental
 
-set drc_report $flow_dir/reports/7_eco_drc.rpt
+set drc_report $flow_dir/reports/${to}_drc.rpt
 set routing [route_again $drc_report]
 
 # Rerouted long nets can break the antenna rules again: diodes, and the router once more. On
@@ -200,27 +328,27 @@ set fillers [lsort -decreasing -dictionary [lsearch -all -inline -regexp $approv
 filler_placement $fillers
 global_connect
 check_placement
-set antennas [check_antennas -report_file $flow_dir/reports/7_eco_antennas.rpt]
+set antennas [check_antennas -report_file $flow_dir/reports/${to}_antennas.rpt]
 
-write_db $flow_dir/7_eco.odb
-write_def $flow_dir/7_eco.def
+write_db $flow_dir/$to.odb
+write_def $flow_dir/$to.def
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
         if {![$master isBlock] && ![llength [get_lib_cells -quiet */[$master getName]]]} { lappend physical [$master getName] }
     }
 }
-write_verilog -remove_cells $physical $flow_dir/7_eco.v
+write_verilog -remove_cells $physical $flow_dir/$to.v
 
 # Timing on the ECO's own extraction, max at ss and min at ff, as at the final stage.
 set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 foreach {corner rules} {ss max ff min} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
-    write_spef $flow_dir/7_eco_$corner.spef
-    read_spef -corner $corner $flow_dir/7_eco_$corner.spef
+    write_spef $flow_dir/${to}_$corner.spef
+    read_spef -corner $corner $flow_dir/${to}_$corner.spef
 }
-set report $flow_dir/reports/eco_timing.rpt
+set report $flow_dir/reports/${to}_timing.rpt
 report_checks -scenes ss -path_delay max -group_path_count 20 -format end > $report
 report_checks -scenes ff -path_delay min -group_path_count 20 -format end >> $report
 report_checks -scenes ss -path_delay max -format full_clock_expanded -fields {fanout cap slew} -digits 3 >> $report
