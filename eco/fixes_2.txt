@@ -15,7 +15,8 @@ split pdu_end_slot\[3\] 100 sky130_fd_sc_hd__conb_1
 # Port skew: this clk_core port register was clocked 0.503 ns before the mean of the port registers
 # at ss (at most 0.5 ns); a clock buffer in front of its clock pin clocks it later.
 clock u_arbiter.cmd_datasn\[19\]$_DFFE_PP_/CLK sky130_fd_sc_hd__clkbuf_1
-# Slew and capacitance, then setup at ss and hold at ss and ff, as in the first pass
+# Slew and capacitance, then setup at ss and hold at ss and ff. Setup keeps 0.15 ns for the gap
+# between the placement estimates of changed nets and their extraction after routing.
 repair design
-repair setup 0.05
+repair setup 0.15
 repair hold 0.05

@@ -37,8 +37,8 @@ proc report_slack {label} {
     }
 }
 
-# The point of a row nearest to a point: the middle of an SRAM's pins lies inside the SRAM, where
-# no row is, and the rows beside its halo are cut short.
+# The point of a row nearest to a point, with its distance: the middle of an SRAM's pins lies
+# inside the SRAM, where no row is, and the rows beside its halo are cut short.
 proc nearest_row_point {x y} {
     set best {}
     foreach row [[ord::get_db_block] getRows] {
@@ -49,7 +49,7 @@ proc nearest_row_point {x y} {
             set best [list [expr {$dx + $dy}] [expr {min(max($x, [$b xMin]), [$b xMax] - 5000)}] [$b yMin]]
         }
     }
-    return [lrange $best 1 2]
+    return $best
 }
 
 # Loads of a net in squares of SIZE um: the driver's square keeps the net, and each other square
@@ -80,7 +80,7 @@ proc split_loads {net size master} {
         incr ::split_index
         set sx 0; set sy 0
         foreach pin $pins { lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y; incr sx $x; incr sy $y }
-        lassign [nearest_row_point [expr {$sx / [llength $pins]}] [expr {$sy / [llength $pins]}]] x y
+        lassign [nearest_row_point [expr {$sx / [llength $pins]}] [expr {$sy / [llength $pins]}]] - x y
         if {$tie} {
             set inst [odb::dbInst_create $block [[$driver getInst] getMaster] eco_tie_$::split_index]
             $inst setLocation $x $y
@@ -133,6 +133,9 @@ proc read_parasitics {} {
     if {$::estimated} { estimate_parasitics -placement }
     foreach corner {ss ff} { read_spef -corner $corner $::flow_dir/${::from}_$corner.spef }
     set ::parasitics_stale 0
+    # Read again after a split, the extraction names loads that the split moved to new nets: one
+    # warning (STA-1651) for each, which the count below replaces.
+    suppress_message STA 1651
 }
 
 # Signals stay on met1 to met4, with the adjustments of the main route.
@@ -249,6 +252,18 @@ foreach inst [$block getInsts] {
     }
 }
 set decaps 0
+# A new cell that stands off every row goes to the nearest row first, so that legalization finds
+# the room made beside it: a dry run could not legalize three repair buffers (DPL-0036).
+set onrow 0
+foreach inst $grown {
+    lassign [$inst getLocation] x y
+    lassign [nearest_row_point $x $y] distance rx ry
+    if {$distance > 0} {
+        $inst setLocation $rx $ry
+        incr onrow
+    }
+}
+puts "eco: $onrow new cells moved to the nearest row"
 foreach inst $grown { incr decaps [free_room $inst 10] }
 puts "eco: $decaps decaps removed beside [llength $grown] new or resized cells"
 set locked {}
