@@ -1,9 +1,9 @@
 # Antenna diodes on the detailed routes of 5_2_droute.odb (5_route.odb)
 #
 # Fill and decaps stand in the rows during detailed routing. A diode needs a free site beside the
-# gate it protects; with the rows full, legalization moved routed cells and the router started
-# again from about 36,000 violations. So the fill, and the decaps beside the violating gates, come
-# out, and the diodes take free sites. Every detailed route of this routed design runs the router's passes over the whole die
+# gate it protects; with the rows full, legalization moved routed neighbours, up to 500 sites away
+# (route run 1). So the fill, and the decaps beside the violating gates, come out, and the diodes
+# take free sites. Every detailed route of this routed design runs the router's passes over the whole die
 # (one to two hours), so the diodes' own wires are left to the ECO stage's detailed route, which
 # routes them together with its edits, and fill goes in there, last.
 

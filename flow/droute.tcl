@@ -20,7 +20,7 @@ global_connect
 
 # detailed route; antenna.tcl repairs the antenna rules on this database
 set drc_report $flow_dir/reports/5_route_drc.rpt
-tee -variable routing { detailed_route -output_drc $drc_report -verbose 1 }
+tee -variable routing "detailed_route -output_drc $drc_report -verbose 1"
 write_db $flow_dir/5_2_droute.odb
 
 set counts [regexp -all -inline -line {Number of violations = (\d+)} $routing]

@@ -147,8 +147,8 @@ set_global_routing_layer_adjustment met4 0.1
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Fill comes out; decaps come out only beside new and resized cells, after the edits (reroute.tcl).
-# With every decap left in, legalization failed (DPL-0036); with every decap taken out, pin access
-# changed all over the die.
+# With every decap left in, legalization failed (DPL-0036); taking every decap out takes far more
+# than the edits need.
 remove_fillers
 
 # What each instance and net was before the edits, to find the nets to route again.

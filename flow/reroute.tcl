@@ -2,8 +2,8 @@
 # room for the edits among the decaps.
 #
 # The router can stop with DRT-1231, a pin without an access point, on a net that kept its old
-# wires: the pin is reached where no access point is left once cells or diodes stand beside it.
-# That net's wires go, and the router runs once more on the guides it has, up to five times. A
+# wires (seen at a reset pin whose net no edit had touched; the cause is not known). That net's
+# wires go, and the router runs once more on the guides it has, up to five times. A
 # global route in between gave new guides to every net that the stopped route had touched, and the
 # next route then started again from over 40,000 violations. Returns the router's output.
 proc route_again {drc_report} {
@@ -29,9 +29,7 @@ proc route_again {drc_report} {
 }
 
 # Room for a new or larger cell, or a diode, in rows full of decaps: the decaps within MARGIN um
-# beside the instance, in its row and the rows above and below, come out. Taking every decap out
-# changed the pin access of cells all over the die: the next detailed route started again from
-# thousands of violations, and stopped at a pin without an access point (DRT-1231).
+# beside the instance, in its row and the rows above and below, come out, and no others.
 proc index_decaps {} {
     set ::decap_rows [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
