@@ -266,17 +266,40 @@ foreach inst $grown {
 puts "eco: $onrow new cells moved to the nearest row"
 foreach inst $grown { incr decaps [free_room $inst 10] }
 puts "eco: $decaps decaps removed beside [llength $grown] new or resized cells"
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $insts_before $name]
-        && [lindex [dict get $insts_before $name] 0] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+# A cell that finds no free site within reach (DPL-0035; a repair buffer among dense logic in a
+# dry run) gets three times the room, up to three times.
+proc lock_unchanged {block insts_before} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $insts_before $name]
+            && [lindex [dict get $insts_before $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
+    return $locked
 }
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
+set margin 10
+for {set attempt 1} {1} {incr attempt} {
+    set locked [lock_unchanged $block $insts_before]
+    set placing ""
+    set failed [catch { tee -variable placing detailed_placement } message]
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    if {!$failed} break
+    set names [regexp -all -inline -line {DPL-0035\]\s+(\S+)} $placing]
+    if {![llength $names] || $attempt > 3} { error $message }
+    set margin [expr {$margin * 3}]
+    set more 0
+    foreach {- name} $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
+        if {$inst eq "NULL"} { error "legalization names no instance: $name" }
+        incr more [free_room $inst $margin]
+    }
+    incr decaps $more
+    puts "eco: legalization failed at [expr {[llength $names] / 2}] cells, $more decaps removed within $margin um of them"
+}
 
 # A dry run (ECO_DRY=1) judges a list on the legalized edits and stops: nothing is routed or written.
 proc count_violators {report} {
