@@ -252,18 +252,19 @@ foreach inst [$block getInsts] {
     }
 }
 set decaps 0
-# A new cell that stands off every row goes to the nearest row first, so that legalization finds
-# the room made beside it: a dry run could not legalize three repair buffers (DPL-0036).
+# Each new cell goes onto the nearest row first, at the row's foot: the repairs place buffers at
+# any height, and the room made beside a cell is found by its row (a repair buffer half a row off
+# found no decap to take out even 270 um around it, and legalization failed, DPL-0036).
 set onrow 0
 foreach inst $grown {
     lassign [$inst getLocation] x y
     lassign [nearest_row_point $x $y] distance rx ry
-    if {$distance > 0} {
+    if {$rx != $x || $ry != $y} {
         $inst setLocation $rx $ry
         incr onrow
     }
 }
-puts "eco: $onrow new cells moved to the nearest row"
+puts "eco: $onrow new cells moved onto the nearest row"
 foreach inst $grown { incr decaps [free_room $inst 10] }
 puts "eco: $decaps decaps removed beside [llength $grown] new or resized cells"
 # A cell that finds no free site within reach (DPL-0035; a repair buffer among dense logic in a
