@@ -167,3 +167,13 @@ uncertainty; placed figures use estimated wires and ideal clocks. A dash means t
      - 0 router violations; 30 antenna nets; sign-off DRC and LVS pass
      - 1,030,770 (sign-off); 5,504,004 with fill, decaps and diodes in the flow
      - route.rst, signoff.csv
+   * - second ECO pass and whole sign-off run (scripts of a8d0a3b)
+     - df32996
+     - GDS, sign-off
+     - -0.421 (sign-off, ss)
+     - -14.4 (sign-off, ss)
+     - +0.050 (sign-off)
+     - -
+     - 0 router violations; 40 antenna nets; sign-off DRC and LVS pass
+     - 1,031,510 (sign-off)
+     - route.rst, signoff.csv

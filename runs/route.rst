@@ -260,3 +260,118 @@ among the worst (68 ns before). A second ECO pass on this database's extraction,
 repair, is the next step; it has not run.
 
 Layout picture of this database: final_fc7fd40.png (flow/eco.tcl of commit fc7fd40, scripts/layout_image.tcl).
+
+Second ECO pass (8_eco; scripts of commits d10ef2d to a8d0a3b, 12 threads, from ECO run 3's database)
+--------------------------------------------------------------------------------------------------------
+
+Why ECO run 3 read 0.87 ns better than its own extraction: right after repair_design its log says::
+
+    [WARNING EST-0027] no estimated parasitics. Using wire load models.
+
+The extraction that the ECO reads covers the nets as routed; the nets that repair_design and repair_timing
+changed lost those parasitics and had no wire at all in the repairs. The second pass (flow/eco.tcl with
+ECO_FROM=7_eco, ECO_TO=8_eco, list eco/fixes_2.txt) reads the first pass's database and extraction, and its list
+starts with ``parasitics placement``: every net is estimated from placement, then the extraction is read over
+the estimates, so that only the nets that the repairs change keep an estimate. Its other lines:
+
+- ``split`` on the four constant nets that one tie cell drove across the die (82 to 121 loads each; the SRAM
+  wmask0 and addr1 pins at 2.3 to 3.9 ns of slew): each 100 um square of loads gets its own tie cell, which the
+  split puts on the row nearest to the middle of its loads (10, 28, 11 and 14 parts)
+- ``clock`` buffer (clkbuf_1) in front of u_arbiter.cmd_datasn[19]'s clock pin, for the port skew window
+- repair_design, setup repair with 0.15 ns of margin, hold repair with 0.05 ns
+
+Runs of the pass, each from the same database:
+
+- dry run (ECO_DRY=1, commit d10ef2d, 4 threads, setup margin 0.05 ns): the first repair after the splits stopped
+  with ``[ERROR EST-0104] inconsistent parasitics state``; the estimator refuses a repair after any database
+  edit made outside one (taking the fill out, a split, a resize). The script now estimates after the fill comes
+  out, and estimates and reads the extraction again after such edits. Then setup repair reached +0.051 ns
+  estimated (10 resizes, 10 buffers, 1 clone, 7 pin swaps), and legalization failed at three repair buffers
+  (DPL-0036).
+- run 1 (commit 307a6e5, margin 0.15 ns): +0.128 ns estimated; legalization failed at one repair buffer
+  (load_slew24601).
+- run 2 (commit faadcd9, up to three retries with three times the room): each retry found no decap to take out,
+  even 270 um around that buffer. It stood half a row off its row, and the room beside a cell is found by its
+  row.
+- run 3 (commit a8d0a3b): every new cell goes onto its nearest row's foot first (103 of them). Results::
+
+    eco: after the edits, extracted and estimated, ss setup WNS 0.128 ns TNS 0.000 ns, hold WNS 0.218 ns TNS 0.000 ns
+    eco: after the edits, extracted and estimated, ff setup WNS 3.804 ns TNS 0.000 ns, hold WNS 0.050 ns TNS 0.000 ns
+    eco: 103 new cells moved onto the nearest row
+    eco: 814 decaps removed beside 130 new or resized cells
+    [INFO DPL-0035]  load_slew24601
+    eco: legalization failed at 1 cells, 6 decaps removed within 30 um of them
+    eco: 130 instances new, resized or moved, 234 nets to route again
+    [INFO DRT-0199]   Number of violations = 6720.
+    ...                                      2573, 2383, 851, 477, 208, 117, 83, 39, 8
+    [INFO DRT-0199]   Number of violations = 0.
+    eco: after, extracted, ss setup WNS -0.413 ns TNS -13.856 ns, hold WNS 0.218 ns TNS 0.000 ns
+    eco: after, extracted, ff setup WNS 3.807 ns TNS 0.000 ns, hold WNS 0.050 ns TNS 0.000 ns
+    eco: 0 routing violations, 40 nets with antenna violations
+
+The route took about 25 minutes. Against the first pass: setup -0.813 to -0.413 ns at ss (TNS -47.4 to -13.9 ns),
+slew violations in the ECO's report 814 to 279 pins and capacitance 23 to 13; the tie nets and the SRAM pins are
+no longer among them. Antenna nets rose from 30 to 40 (rerouted nets, no antenna round). Still over the slew limit:
+the scan-enable branch net scan_enable_branch_4_net (3.9 ns at 12 leaf buffers and their diodes), which
+repair_design left as it was in both passes, a few weak gates on long nets (o21ai_0 at 2.8 ns), and antenna
+diodes on slow nets.
+
+The worst paths now end at copied clock gates' enables and at arbiter r_full registers (u_arbiter.g_entry[4],
+-0.413 ns). Placement estimates still read far better than the extraction after routing: with every net of this
+database estimated from placement (the platform's met1 RC), setup reads +0.762 ns at ss against -0.413 ns
+extracted, so a repair that trusts the estimates of the nets it changes promises too much.
+
+Whole sign-off run of the second pass's GDS (``make signoff SIGNOFF_ARGS=--record`` in a worktree of a8d0a3b,
+8 threads; runs/signoff.csv)::
+
+    OPEN  antenna      0 of 1 items passed, 479 s
+            fail nets: 40 nets break an antenna rule: _004996_ on met3 at _081880_/B1 (ratio 411.83, at most 400.00), ...
+    OPEN  electrical   9 of 19 items passed, 1046 s
+            fail slew/func/ss_100C_1v60: 280 pins over; worst scan_enable_leaf_97/A 3.91 ns (at most 1.5), ...
+            fail capacitance/func/ss_100C_1v60: 13 pins over; worst u_intake.job_value[8]$_DFFE_PP_/Q 425.3 fF (at most 341.5), ...
+    OPEN  slack        44 of 45 items passed, 1063 s
+            fail setup/func/ss_100C_1v60: -0.42079 ns (at least 0), u_intake.step[2]$_DFFE_PN0P_/Q to u_arbiter.g_entry[4].r_full$_DFF_P_/D; 96 of 35417 endpoints miss, by 14.44 ns in all
+    FAIL  clocks       16 of 17 items passed, 1878 s
+            fail pending/*: nothing fails under the pending row napoli_wde:clocks: remove the row
+    PASS  lvs          11 of 11 items passed, 2652 s
+    PASS  drc          3 of 3 items passed, 5067 s
+    SIGNOFF FAIL napoli_wde (not signed off): 25 passed; failed: clocks; open: antenna, slack, electrical
+
+The port skew window now holds (the clock buffer in front of u_arbiter.cmd_datasn[19]), so the clocks row is
+removed from signoff/pending; hold is +0.050 ns. The project's own checks pass on 8_eco.v and 8_eco.odb (approved
+cells, hold buffers 1.31%, scan shift through all eight chains, four-state reset), and make handoff wrote the
+hand-off views from 8_eco.odb, one corner a session.
+
+The stages before the second pass were not run again for it: its 7_eco database and those before it were built
+by the scripts of fc7fd40 (detailed route of e7ab946). The later commits change, in those stages' scripts, only
+the file that detailed route writes its DRC report to, comments, and in eco.tcl the stage names, the new list
+kinds and the point where the extraction is read (after the fill comes out, which touches no signal net), so that
+the first pass's list runs as before. Their outputs were marked current by hand in the build folder.
+
+Layout picture of the second pass's database: final_a8d0a3b.png (flow/eco.tcl of commit a8d0a3b,
+scripts/layout_image.tcl).
+
+Trial of a third pass (not part of the flow; eco.tcl of a8d0a3b with one uncommitted change, 8 threads, from
+8_eco in a scratch folder). Calibration on 8_eco first: with every net estimated from placement, setup at ss
+reads +0.762 ns with the platform's met1 RC, -0.264 ns with met1 resistance and capacitance times 1.3, -1.666 ns
+times 1.6 and -3.728 ns times 2.0 (-0.178 and -1.636 ns with capacitance alone times 1.3 and 1.6), against
+-0.413 ns extracted. The trial estimated changed nets with met1 RC times 1.35, split scan_enable_branch_4_net
+into 250 um squares (5 parts, buf_8) and repaired again::
+
+    eco: before, extracted, ss setup WNS -0.413 ns TNS -13.856 ns, hold WNS 0.218 ns TNS 0.000 ns
+    [INFO RSZ-0038] Inserted 29 buffers in 50 nets.
+    [INFO RSZ-0051] Resized 35 instances: 35 up, 0 up match, 0 down, 0 VT
+    eco: after the edits, extracted and estimated, ss setup WNS 0.041 ns TNS 0.000 ns, hold WNS 0.218 ns TNS 0.000 ns
+    eco: 83 instances new, resized or moved, 192 nets to route again
+    eco: after, extracted, ss setup WNS -2.420 ns TNS -31.175 ns, hold WNS 0.215 ns TNS 0.000 ns
+    eco: 0 routing violations, 43 nets with antenna violations
+
+The worst path crosses the net from rebuffer24297 (resized from buf_6 to clkbuf_8, and moved down one row) to
+wire21137: in 8_eco its wires stay between x = 704 and 1,080 um (0.235 pF in the first pass's report), and once
+rerouted they run out to x = 1,348 um (0.655 pF, 2.9 ns to the next buffer's output). So a net that the ECO routes
+again can come back several hundred um longer than any estimate of it, and the repairs' gains on estimated wires
+do not hold. A fault of the pass also shows here: a resized cell standing on a row boundary can be moved one
+row down by the step that puts new cells onto a row (it takes the first row that holds the point), and so
+loses its wires for nothing. Next for setup: limit the changed nets to short ones or resizes that keep the
+footprint, check each rerouted net's length against its estimate after the route, and repair again on that
+extraction.
