@@ -370,7 +370,10 @@ The worst path crosses the net from rebuffer24297 (resized from buf_6 to clkbuf_
 wire21137: in 8_eco its wires stay between x = 704 and 1,080 um (0.235 pF in the first pass's report), and once
 rerouted they run out to x = 1,348 um (0.655 pF, 2.9 ns to the next buffer's output). So a net that the ECO routes
 again can come back several hundred um longer than any estimate of it, and the repairs' gains on estimated wires
-do not hold. A fault of the pass also shows here: a resized cell standing on a row boundary can be moved one
+do not hold. Comparing each net's total capacitance in the two extractions (SPEF at ss, nets present in both):
+from 8_eco to the trial one net, net24224, grew from 0.198 to 0.622 pF and no other by more than 0.035 pF; from
+7_eco to 8_eco none grew by more than 0.055 pF (scan_enable_branch_3_net). So the second pass's own 0.54 ns gap
+comes from the estimates of the nets it created or changed, not from routed nets that grew. A fault of the pass also shows here: a resized cell standing on a row boundary can be moved one
 row down by the step that puts new cells onto a row (it takes the first row that holds the point), and so
 loses its wires for nothing. Next for setup: limit the changed nets to short ones or resizes that keep the
 footprint, check each rerouted net's length against its estimate after the route, and repair again on that
