@@ -99,6 +99,7 @@ Open:
 | model/ | reference model (SystemVerilog) and the two Murphi protocol models |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | the block's Tcl flow: synthesis, floorplan, scan, power grid, placement, clock tree, routing, ECO, hand-off |
+| eco/ | fix lists of the two ECO passes on the routed database (fixes.txt, fixes_2.txt), which flow/eco.tcl reads |
 | scripts/ | approved cell list, cell, floorplan, hold buffer and layout picture scripts |
 | signoff/ | sign-off configuration, locked limits and the list of open items |
 | doc/ | specification, ports and registers, integration notes, design review, protocol models |
