@@ -2,9 +2,9 @@
 
 .PHONY: cts route final gds eco handoff check-hold check-hold-failing
 
-# The second ECO pass's database and GDS are the ones that sign-off reads (signoff/napoli_wde.toml,
+# The third ECO pass's database and GDS are the ones that sign-off reads (signoff/napoli_wde.toml,
 # [files]).
-SIGNOFF_STAGE := 8_eco
+SIGNOFF_STAGE := 9_eco
 
 # Detailed routing starts only when global routing leaves timing at least this close. The antenna
 # diodes load the long nets (0.3 ns of setup on the frozen netlist), so route.tcl repairs once more
@@ -90,9 +90,13 @@ $(FLOW_DIR)/%.gds: $(FLOW_DIR)/%.def $(FLOW_DIR)/klayout.lyt $(KIT_GDS) | $(LOGS
 	$(PYTHON_EXE) -c "$$stream_gds" $< $@ $(FLOW_DIR)/klayout.lyt napoli_wde $(KIT_GDS) 2>&1 | tee $(LOGS)/$*_gds.log
 
 # ECO on the routed database, from a list of fixes and repairs; a second pass repairs on the first
-# one's extraction, with its own list
+# one's extraction, with its own list, and a third on the second's
 ECO_LIST ?= eco/fixes.txt
 ECO_LIST_2 ?= eco/fixes_2.txt
+ECO_LIST_3 ?= eco/fixes_3.txt
+# The third pass ends with a round of antenna repair and detailed route (40 nets broke a rule
+# after the second pass).
+ECO_ANTENNA_ROUNDS_3 ?= 1
 eco: $(FLOW_DIR)/$(SIGNOFF_STAGE).gds
 $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/7_eco.def $(FLOW_DIR)/7_eco.v &: $(call hashes,flow/eco.tcl flow/reroute.tcl $(FLOW_DIR)/6_final.odb $(ECO_LIST) $(CELLS_DIR)/approved.txt) $(STAGE_INPUTS) $(SDC_INPUTS) | $(LOGS)
 	ECO_FROM=6_final ECO_TO=7_eco ECO_LIST=$(ECO_LIST) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco.log
@@ -100,6 +104,9 @@ $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/7_eco.def $(FLOW_DIR)/7_eco.v &: $(call hashes
 $(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/8_eco.def $(FLOW_DIR)/8_eco.v &: $(call hashes,flow/eco.tcl flow/reroute.tcl $(FLOW_DIR)/7_eco.odb $(ECO_LIST_2) $(CELLS_DIR)/approved.txt) $(STAGE_INPUTS) $(SDC_INPUTS) | $(LOGS)
 	ECO_FROM=7_eco ECO_TO=8_eco ECO_LIST=$(ECO_LIST_2) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/8_eco.log
 	grep '^eco:' $(LOGS)/8_eco.log
+$(FLOW_DIR)/9_eco.odb $(FLOW_DIR)/9_eco.def $(FLOW_DIR)/9_eco.v &: $(call hashes,flow/eco.tcl flow/reroute.tcl $(FLOW_DIR)/8_eco.odb $(ECO_LIST_3) $(CELLS_DIR)/approved.txt) $(STAGE_INPUTS) $(SDC_INPUTS) | $(LOGS)
+	ECO_FROM=8_eco ECO_TO=9_eco ECO_LIST=$(ECO_LIST_3) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS_3) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/9_eco.log
+	grep '^eco:' $(LOGS)/9_eco.log
 
 # Hand-off views, each timing model in a session of its own
 HANDOFF_DIR ?= build/handoff

@@ -12,11 +12,18 @@
 #                                a driver of its own: a copy of the driver when MASTER is its cell
 #                                (a tie cell), or else a MASTER buffer fed from the net
 #   reroute PIN                  route the net on this pin again, from its guides
-#   parasitics placement         nets that the repairs change are estimated from placement; without
-#                                this line they have no wire parasitics in the repairs (EST-0027)
+#   parasitics placement [SCALE] nets that the repairs change are estimated from placement, with the
+#                                signal wire's resistance and capacitance times SCALE (1 if not
+#                                given); without this line they have no wire parasitics in the
+#                                repairs (EST-0027)
 #   repair setup MARGIN_NS       repair_timing -setup on the extracted parasitics
+#   repair setup MARGIN_NS sizes the same with cell sizing only, in passes, each judged on the
+#                                extraction read again (see repair_by_sizing)
 #   repair hold MARGIN_NS        repair_timing -hold (buffers only), setup kept
 #   repair design                repair_design (slew, capacitance, fanout)
+#   repair electrical            the drivers of pins over a slew or capacitance limit on the
+#                                extraction take their family's largest approved size, and an SRAM
+#                                output a buffer (see repair_electrical)
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/reroute.tcl
@@ -43,8 +50,10 @@ proc nearest_row_point {x y} {
     set best {}
     foreach row [[ord::get_db_block] getRows] {
         set b [$row getBBox]
+        # A cell's location is its foot, so the distance in y is to the row's foot: a cell that
+        # stands on a row lies on the upper edge of the row below it as well.
         set dx [expr {max([$b xMin] - $x, 0, $x - [$b xMax])}]
-        set dy [expr {max([$b yMin] - $y, 0, $y - [$b yMax])}]
+        set dy [expr {abs([$b yMin] - $y)}]
         if {![llength $best] || $dx + $dy < [lindex $best 0]} {
             set best [list [expr {$dx + $dy}] [expr {min(max($x, [$b xMin]), [$b xMax] - 5000)}] [$b yMin]]
         }
@@ -55,9 +64,10 @@ proc nearest_row_point {x y} {
 # Loads of a net in squares of SIZE um: the driver's square keeps the net, and each other square
 # gets a driver of its own at the middle of its loads: a copy of the driver when MASTER is the
 # driver's cell (a constant net that spans the die had a slew of up to 3.9 ns behind one tie
-# cell, which repair_design left as it was), or else a MASTER buffer fed from the net. Returns
-# the number of parts.
-proc split_loads {net size master} {
+# cell, which repair_design left as it was), or else a MASTER buffer fed from the net. A buffer
+# whose loads lie more than REACH um from the driver (0: no limit) stands half-way to them, so
+# that the driver and the buffer each drive half of the wire. Returns the number of parts.
+proc split_loads {net size master {reach 0}} {
     set block [ord::get_db_block]
     set stanet [sta::find_net [$net getName]]
     set drivers [sta::net_driver_pins $stanet]
@@ -80,7 +90,14 @@ proc split_loads {net size master} {
         incr ::split_index
         set sx 0; set sy 0
         foreach pin $pins { lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y; incr sx $x; incr sy $y }
-        lassign [nearest_row_point [expr {$sx / [llength $pins]}] [expr {$sy / [llength $pins]}]] - x y
+        set cx [expr {$sx / [llength $pins]}]
+        set cy [expr {$sy / [llength $pins]}]
+        lassign [$driver getAvgXY] - dx dy
+        if {!$tie && $reach > 0 && abs($cx - $dx) + abs($cy - $dy) > [ord::microns_to_dbu $reach]} {
+            set cx [expr {($cx + $dx) / 2}]
+            set cy [expr {($cy + $dy) / 2}]
+        }
+        lassign [nearest_row_point $cx $cy] - x y
         if {$tie} {
             set inst [odb::dbInst_create $block [[$driver getInst] getMaster] eco_tie_$::split_index]
             $inst setLocation $x $y
@@ -115,8 +132,11 @@ foreach line [split [read $handle] \n] {
     } elseif {$kind eq "split" && [llength $words] == 4 && [string is double -strict $value]} {
         if {[lindex $words 3] ni $approved} { error "ECO list: [lindex $words 3] is not an approved cell" }
     } elseif {$kind eq "parasitics" && $what eq "placement" && [llength $words] == 2} {
+    } elseif {$kind eq "parasitics" && $what eq "placement" && [llength $words] == 3 && [string is double -strict $value]} {
     } elseif {$kind eq "repair" && $what in {setup hold} && [llength $words] == 3 && [string is double -strict $value]} {
-    } elseif {$kind eq "repair" && $what eq "design" && [llength $words] == 2} {
+    } elseif {$kind eq "repair" && $what eq "setup" && [llength $words] == 4 && [string is double -strict $value]
+              && [lindex $words 3] eq "sizes"} {
+    } elseif {$kind eq "repair" && $what in {design electrical} && [llength $words] == 2} {
     } elseif {$kind eq "reroute" && [llength $words] == 2} {
     } else {
         error "ECO list: cannot read '$line'"
@@ -128,7 +148,22 @@ puts "eco: [llength $fixes] fixes from $::env(ECO_LIST), $from to $to"
 
 # Placement estimates first, for every net; the extraction then replaces them on every net that it
 # holds, and the repairs estimate again only the nets that they change.
-set estimated [expr {[lsearch -exact $fixes {parasitics placement}] >= 0}]
+set estimated 0
+set wire_scale 1.0
+foreach fix $fixes {
+    if {[lindex $fix 0] eq "parasitics"} {
+        set estimated 1
+        if {[llength $fix] == 3} { set wire_scale [lindex $fix 2] }
+    }
+}
+# The platform's signal wire is met1's resistance and capacitance a micron (setRC.tcl); on this
+# design's routes, estimates with it read setup about 1.2 ns better than the extraction
+# (runs/route.rst), so that a scale above 1 makes the estimates of changed nets less hopeful.
+if {$estimated && $wire_scale != 1.0} {
+    set_layer_rc -layer met1 -capacitance [expr {1.72375e-04 * $wire_scale}] -resistance [expr {8.929e-04 * $wire_scale}]
+    set_wire_rc -signal -layer met1
+    puts "eco: estimated signal wires at $wire_scale times met1's resistance and capacitance"
+}
 proc read_parasitics {} {
     if {$::estimated} { estimate_parasitics -placement }
     foreach corner {ss ff} { read_spef -corner $corner $::flow_dir/${::from}_$corner.spef }
@@ -174,6 +209,130 @@ global_route -start_incremental
 read_parasitics
 if {$estimated} { puts "eco: nets that the repairs change are estimated from placement" }
 report_slack "before, extracted"
+
+# Pins over a slew or capacitance limit at either corner, from the checks' report
+proc electrical_violators {report} {
+    report_check_types -max_slew -max_capacitance -violators > $report
+    set pins {}
+    set handle [open $report]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^(\S+)\s.*VIOLATED} $line -> name] && $name ni $pins} { lappend pins $name }
+    }
+    close $handle
+    return $pins
+}
+
+# The approved cells a master may become: its family (the name without the drive strength), as
+# sorted by drive strength.
+set dont_use [split [string trim [read [open $::env(CELLS_DIR)/dont_use.txt]]] \n]
+proc family_sizes {master} {
+    if {![regexp {^(.*)_(\d+)$} $master -> stem]} { return [list $master] }
+    set sizes {}
+    foreach cell $::approved {
+        if {[regexp "^[string map {. \\.} $stem]_(\\d+)\$" $cell -> size] && $cell ni $::dont_use} { lappend sizes [list $size $cell] }
+    }
+    return [lmap entry [lsort -integer -index 0 $sizes] { lindex $entry 1 }]
+}
+
+# Slew and capacitance on the extraction. repair_design judges each net by its placement estimate,
+# which for this design's long routed nets is far below the extraction (a buf_8 net across 900 um
+# reads 0.54 pF extracted), so that it left 279 pins over the limits after the second pass. Here
+# the driver of each net with a pin over a limit takes the largest approved size of its family;
+# an SRAM output, whose limit is a few femtofarads, gets a buffer beside it in front of all its
+# loads. Up to three rounds, each judged on the extraction read again; a net whose driver is at
+# its largest size is named, for the list to split.
+proc repair_electrical {} {
+    set block [ord::get_db_block]
+    set report $::flow_dir/reports/${::to}_electrical.rpt
+    for {set round 1} {$round <= 3} {incr round} {
+        set pins [electrical_violators $report]
+        set done {}
+        set resized 0
+        set buffered 0
+        set left {}
+        set srams {}
+        set split {}
+        foreach name $pins {
+            set pin [get_pins -quiet $name]
+            if {![llength $pin]} { error "repair electrical: no pin $name" }
+            set net [get_nets -quiet -of_objects $pin]
+            if {![llength $net]} { error "repair electrical: pin $name has no net" }
+            set drivers [sta::net_driver_pins [sta::find_net [get_full_name $net]]]
+            if {[llength $drivers] != 1} { lappend left "[get_full_name $net] (port or no single driver)"; continue }
+            set driver [lindex $drivers 0]
+            set iterm [sta::sta_to_db_pin $driver]
+            if {$iterm eq "NULL"} { lappend left "[get_full_name $net] (driven by a port)"; continue }
+            set inst [$iterm getInst]
+            if {[dict exists $done [$inst getName]]} continue
+            dict set done [$inst getName] 1
+            set master [[$inst getMaster] getName]
+            if {[[$inst getMaster] isBlock]} {
+                lappend srams $iterm
+                continue
+            }
+            # the clock tree's cells, clock gates and port buffers are left to the clock checks
+            if {[string match *dlclkp* $master] || [regexp {^(clkbuf_|clkload|eco_clock_)|u_gate|port_buffer} [$inst getName]]} {
+                lappend left "[get_full_name $net] (clock, $master)"
+                continue
+            }
+            set largest [lindex [family_sizes $master] end]
+            if {$largest in [list $master ""]} {
+                lappend split [$iterm getNet]
+                continue
+            }
+            if {![$inst swapMaster [[ord::get_db] findMaster $largest]]} { error "repair electrical: [$inst getName] cannot become $largest" }
+            puts "eco: [$inst getName] from $master to $largest for [get_full_name $net]"
+            incr resized
+        }
+        # The buffers are the resizer's edits, which refuse the estimates that a resize outside it
+        # left (EST-0104): the parasitics are read again first. A net whose driver is at its
+        # family's largest size gets a buf_8 for each 250 um square of its loads, half-way to
+        # them beyond 600 um (a buf_16 across 1,450 um of wire to two loads gave 2.0 ns at ss).
+        if {$resized && [llength $srams] + [llength $split]} { read_parasitics }
+        foreach net $split {
+            if {[catch { split_loads $net 250 sky130_fd_sc_hd__buf_8 600 } parts]} {
+                lappend left "[$net getName] ($parts)"
+            } elseif {$parts > 1} {
+                puts "eco: net [$net getName], driver at its largest size, split into $parts parts"
+                incr buffered
+            } else {
+                lappend left "[$net getName] (driver at its largest size, loads in the driver's square)"
+            }
+        }
+        foreach iterm $srams {
+            lassign [$iterm getAvgXY] - x y
+            lassign [nearest_row_point $x $y] - x y
+            incr ::split_index
+            insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -net [get_nets [[$iterm getNet] getName]] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name eco_drive_$::split_index -net_name eco_drive_net_$::split_index
+            puts "eco: buffer beside [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            incr buffered
+        }
+        puts "eco: electrical round $round, [llength $pins] pins over a limit, $resized drivers resized, $buffered nets buffered"
+        if {$resized + $buffered == 0} break
+        read_parasitics
+    }
+    if {[llength $left]} { puts "eco: electrical, nets left for the list: [join $left {, }]" }
+}
+
+# Setup repair by cell sizing alone: the nets keep their routes and names, so that the extraction,
+# read again after each pass, times every net but the resized cells' own short moves. Repairs that
+# add buffers estimate their new nets from placement, and after the second pass those read 0.54 ns
+# better than the routed result. Passes go on while the worst slack gains 5 ps, up to four.
+proc repair_by_sizing {margin} {
+    set scene [sta::find_scene ss]
+    set before [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+    for {set pass 1} {$pass <= 4} {incr pass} {
+        repair_timing -setup -setup_margin $margin -repair_tns 100 -sequence sizeup \
+            -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -skip_buffering
+        read_parasitics
+        report_slack "sizing pass $pass, extracted"
+        set after [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+        if {$after < $before + 0.005} break
+        set before $after
+    }
+}
 
 set index 0
 set reroute {}
@@ -231,12 +390,19 @@ foreach fix $fixes {
         unset_case_analysis $held
         repair_design
         set_case_analysis [expr {$::env(SIGNOFF_MODE) eq "shift"}] $held
+    } elseif {$target eq "electrical"} {
+        repair_electrical
+    } elseif {$target eq "setup" && [lindex $fix 3] eq "sizes"} {
+        repair_by_sizing $master
     } elseif {$target eq "setup"} {
         # No buffer is removed, so that every net that loses a pin is one that the edits name.
         repair_timing -setup -setup_margin $master -repair_tns 100 -skip_buffer_removal
     } else {
         repair_timing -hold -hold_margin $master -allow_setup_violations
     }
+    # A repair's changed nets are estimated; the extraction, read again, holds every net that kept
+    # its name, so that the next step starts from it.
+    if {$kind eq "repair" && $target ni {electrical} && [lindex $fix 3] ne "sizes" && $estimated} { set parasitics_stale 1 }
 }
 if {$parasitics_stale} { read_parasitics }
 report_slack "after the edits, extracted and estimated"
