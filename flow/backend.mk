@@ -97,6 +97,8 @@ ECO_LIST_3 ?= eco/fixes_3.txt
 # The third pass ends with a round of antenna repair and detailed route (40 nets broke a rule
 # after the second pass).
 ECO_ANTENNA_ROUNDS_3 ?= 1
+ECO_LIST_4 ?= eco/fixes_4.txt
+ECO_ANTENNA_ROUNDS_4 ?= 1
 eco: $(FLOW_DIR)/$(SIGNOFF_STAGE).gds
 $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/7_eco.def $(FLOW_DIR)/7_eco.v &: $(call hashes,flow/eco.tcl flow/reroute.tcl $(FLOW_DIR)/6_final.odb $(ECO_LIST) $(CELLS_DIR)/approved.txt) $(STAGE_INPUTS) $(SDC_INPUTS) | $(LOGS)
 	ECO_FROM=6_final ECO_TO=7_eco ECO_LIST=$(ECO_LIST) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco.log
@@ -107,6 +109,9 @@ $(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/8_eco.def $(FLOW_DIR)/8_eco.v &: $(call hashes
 $(FLOW_DIR)/9_eco.odb $(FLOW_DIR)/9_eco.def $(FLOW_DIR)/9_eco.v &: $(call hashes,flow/eco.tcl flow/reroute.tcl $(FLOW_DIR)/8_eco.odb $(ECO_LIST_3) $(CELLS_DIR)/approved.txt) $(STAGE_INPUTS) $(SDC_INPUTS) | $(LOGS)
 	ECO_FROM=8_eco ECO_TO=9_eco ECO_LIST=$(ECO_LIST_3) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS_3) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/9_eco.log
 	grep '^eco:' $(LOGS)/9_eco.log
+$(FLOW_DIR)/10_eco.odb $(FLOW_DIR)/10_eco.def $(FLOW_DIR)/10_eco.v &: $(call hashes,flow/eco.tcl flow/reroute.tcl $(FLOW_DIR)/9_eco.odb $(ECO_LIST_4) $(CELLS_DIR)/approved.txt) $(STAGE_INPUTS) $(SDC_INPUTS) | $(LOGS)
+	ECO_FROM=9_eco ECO_TO=10_eco ECO_LIST=$(ECO_LIST_4) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS_4) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/10_eco.log
+	grep '^eco:' $(LOGS)/10_eco.log
 
 # Hand-off views, each timing model in a session of its own
 HANDOFF_DIR ?= build/handoff

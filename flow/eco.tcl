@@ -237,10 +237,12 @@ proc family_sizes {master} {
 # Slew and capacitance on the extraction. repair_design judges each net by its placement estimate,
 # which for this design's long routed nets is far below the extraction (a buf_8 net across 900 um
 # reads 0.54 pF extracted), so that it left 279 pins over the limits after the second pass. Here
-# the driver of each net with a pin over a limit takes the largest approved size of its family;
-# an SRAM output, whose limit is a few femtofarads, gets a buffer beside it in front of all its
-# loads. Up to three rounds, each judged on the extraction read again; a net whose driver is at
-# its largest size is named, for the list to split.
+# the driver of each net with a pin over a limit takes the largest approved size of its family.
+# A net whose driver is an SRAM output (a limit of 27.56 fF) or a gate or flip-flop at its largest
+# size gets a buffer beside the driver in front of all its loads; one whose driver is a buffer or
+# inverter at its largest size is split by squares of its loads. Each net gets buffers once. Up to
+# three rounds, each judged on the extraction read again.
+set electrical_buffered [dict create]
 proc repair_electrical {} {
     set block [ord::get_db_block]
     set report $::flow_dir/reports/${::to}_electrical.rpt
@@ -250,7 +252,7 @@ proc repair_electrical {} {
         set resized 0
         set buffered 0
         set left {}
-        set srams {}
+        set drive {}
         set split {}
         foreach name $pins {
             set pin [get_pins -quiet $name]
@@ -266,8 +268,13 @@ proc repair_electrical {} {
             if {[dict exists $done [$inst getName]]} continue
             dict set done [$inst getName] 1
             set master [[$inst getMaster] getName]
+            set dbnet [$iterm getNet]
+            if {[dict exists $::electrical_buffered [$dbnet getName]]} {
+                lappend left "[$dbnet getName] (buffered in an earlier round)"
+                continue
+            }
             if {[[$inst getMaster] isBlock]} {
-                lappend srams $iterm
+                lappend drive $iterm $net sky130_fd_sc_hd__buf_2
                 continue
             }
             # the clock tree's cells, clock gates and port buffers are left to the clock checks
@@ -277,7 +284,11 @@ proc repair_electrical {} {
             }
             set largest [lindex [family_sizes $master] end]
             if {$largest in [list $master ""]} {
-                lappend split [$iterm getNet]
+                if {[regexp {__(buf|clkbuf|bufbuf|inv|clkinv)_\d+$} $master]} {
+                    lappend split $dbnet
+                } else {
+                    lappend drive $iterm $net sky130_fd_sc_hd__buf_8
+                }
                 continue
             }
             if {![$inst swapMaster [[ord::get_db] findMaster $largest]]} { error "repair electrical: [$inst getName] cannot become $largest" }
@@ -285,11 +296,12 @@ proc repair_electrical {} {
             incr resized
         }
         # The buffers are the resizer's edits, which refuse the estimates that a resize outside it
-        # left (EST-0104): the parasitics are read again first. A net whose driver is at its
-        # family's largest size gets a buf_8 for each 250 um square of its loads, half-way to
-        # them beyond 600 um (a buf_16 across 1,450 um of wire to two loads gave 2.0 ns at ss).
-        if {$resized && [llength $srams] + [llength $split]} { read_parasitics }
+        # left (EST-0104): the parasitics are read again first. A split gives a buf_8 to each
+        # 250 um square of loads, half-way to them beyond 600 um (a buf_16 across 1,450 um of wire
+        # to two loads gave 2.0 ns at ss).
+        if {$resized && [llength $drive] + [llength $split]} { read_parasitics }
         foreach net $split {
+            dict set ::electrical_buffered [$net getName] 1
             if {[catch { split_loads $net 250 sky130_fd_sc_hd__buf_8 600 } parts]} {
                 lappend left "[$net getName] ($parts)"
             } elseif {$parts > 1} {
@@ -299,14 +311,16 @@ proc repair_electrical {} {
                 lappend left "[$net getName] (driver at its largest size, loads in the driver's square)"
             }
         }
-        foreach iterm $srams {
+        foreach {iterm net buffer} $drive {
+            set name [[$iterm getNet] getName]
+            dict set ::electrical_buffered $name 1
             lassign [$iterm getAvgXY] - x y
             lassign [nearest_row_point $x $y] - x y
             incr ::split_index
-            insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -net [get_nets [[$iterm getNet] getName]] \
+            insert_buffer -buffer_cell $buffer -net $net \
                 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
                 -buffer_name eco_drive_$::split_index -net_name eco_drive_net_$::split_index
-            puts "eco: buffer beside [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            puts "eco: $buffer beside [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
             incr buffered
         }
         puts "eco: electrical round $round, [llength $pins] pins over a limit, $resized drivers resized, $buffered nets buffered"
@@ -521,7 +535,23 @@ set routing [route_again $drc_report]
 # detailed routes the repair takes one iteration a round (GRT-0121). Each round is another pass of
 # the router over the whole die (one to two hours here), so ECO_ANTENNA_ROUNDS sets how many.
 set rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 0}]
-for {set round 1} {$round <= $rounds && [check_antennas] > 0} {incr round} {
+for {set round 1} {$round <= $rounds} {incr round} {
+    set report $flow_dir/reports/${to}_antennas_round$round.rpt
+    set violating [check_antennas -report_file $report]
+    if {!$violating} break
+    # A diode needs a free site beside its gate, and decaps fill the rows: those beside the gates
+    # of violating nets come out first, as in the route stage (antenna.tcl).
+    set handle [open $report]
+    set pins [regexp -all -inline -line {^\s*Pin:\s+(\S+)/\S+} [read $handle]]
+    close $handle
+    set removed 0
+    foreach {- name} $pins {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
+        if {$inst eq "NULL"} { error "antenna report names no instance: $name" }
+        incr removed [free_room $inst 10]
+    }
+    puts "eco: antenna round $round, $violating nets with antenna violations, $removed decaps removed beside [expr {[llength $pins] / 2}] gate pins"
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
     set routing [route_again $drc_report]
 }
