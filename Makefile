@@ -134,8 +134,8 @@ SIGNOFF_ARGS ?=
 signoff: $(FLOW_DIR)/$(SIGNOFF_STAGE).gds $(FLOW_DIR)/final.png
 	@failed=; \
 	signoff run signoff/napoli_wde.toml -j 8 $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
-	scripts/check_cells $(CELLS_DIR)/approved.txt $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/6_final.v $(FLOW_DIR)/7_eco.v \
-	    $(FLOW_DIR)/$(SIGNOFF_STAGE).v $(FLOW_DIR)/$(SIGNOFF_STAGE).odb || failed="$$failed check-cells"; \
+	scripts/check_cells $(CELLS_DIR)/approved.txt $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/6_final.v \
+	    $(foreach stage,$(ECO_STAGES),$(FLOW_DIR)/$(stage).v) $(FLOW_DIR)/$(SIGNOFF_STAGE).odb || failed="$$failed check-cells"; \
 	$(MAKE) check-floorplan || failed="$$failed check-floorplan"; \
 	$(MAKE) check-hold || failed="$$failed check-hold"; \
 	$(MAKE) check-scan SCAN_NETLIST=$(FLOW_DIR)/$(SIGNOFF_STAGE).v || failed="$$failed check-scan"; \

@@ -2,9 +2,11 @@
 
 .PHONY: cts route final gds eco handoff check-hold check-hold-failing
 
-# The third ECO pass's database and GDS are the ones that sign-off reads (signoff/napoli_wde.toml,
+# The fourth ECO pass's database and GDS are the ones that sign-off reads (signoff/napoli_wde.toml,
 # [files]).
-SIGNOFF_STAGE := 9_eco
+SIGNOFF_STAGE := 10_eco
+# every ECO pass, each of whose netlists the approved-cell check reads
+ECO_STAGES := 7_eco 8_eco 9_eco 10_eco
 
 # Detailed routing starts only when global routing leaves timing at least this close. The antenna
 # diodes load the long nets (0.3 ns of setup on the frozen netlist), so route.tcl repairs once more
