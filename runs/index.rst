@@ -177,3 +177,23 @@ uncertainty; placed figures use estimated wires and ideal clocks. A dash means t
      - 0 router violations; 40 antenna nets; sign-off DRC and LVS pass
      - 1,031,510 (sign-off)
      - route.rst, signoff.csv
+   * - third ECO pass (sizing on the extraction) and whole sign-off run (scripts of c1ef56c)
+     - df32996
+     - GDS, sign-off
+     - -0.185 (sign-off, ss); -0.175 in the flow
+     - -0.878 (sign-off, ss)
+     - +0.050 (sign-off)
+     - -
+     - 0 router violations; 10 antenna nets; sign-off DRC and LVS pass
+     - 1,033,510 (sign-off)
+     - route.rst
+   * - fourth ECO pass and whole sign-off run (scripts of 1e09f12)
+     - df32996
+     - GDS, sign-off
+     - +0.103 (sign-off, ss); +0.107 in the flow
+     - 0 (sign-off, ss)
+     - +0.052 (sign-off)
+     - -
+     - 0 router violations; 1 antenna net; sign-off DRC and LVS pass
+     - 1,034,020 (sign-off)
+     - route.rst, signoff.csv

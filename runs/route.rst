@@ -378,3 +378,146 @@ row down by the step that puts new cells onto a row (it takes the first row that
 loses its wires for nothing. Next for setup: limit the changed nets to short ones or resizes that keep the
 footprint, check each rerouted net's length against its estimate after the route, and repair again on that
 extraction.
+
+Third ECO pass (9_eco, eco/fixes_3.txt)
+---------------------------------------
+
+The second pass's gap (+0.128 ns estimated, -0.413 ns routed) came from the nets that its repairs created or
+changed, which were estimated from placement. The third pass keeps the routes: setup is repaired by cell sizing
+alone (``repair_timing -sequence sizeup``, in passes), and after each pass the extraction is read again, so each
+resized cell is timed with its routed nets and only its own short move is unknown. Slew and capacitance are
+repaired on the extraction too, since repair_design judges each net by its placement estimate and left 279 pins
+over a limit in the second pass: each violating net's driver takes its family's largest approved size (34 of
+them, buf_4 and buf_8 on long nets, o21ai_0 and nor2_1 on 50 to 90 fF, inv_1 on 120 fF), SRAM outputs over
+27.56 fF get a buf_2 beside them, and nets whose drivers were already at their largest are split by 250 um
+squares of loads. scan_enable_branch_4_net is split into 250 um squares (5 parts, buf_8) by the list. Changed nets
+are estimated at 1.35 times met1's RC. The pass ends with one antenna round.
+
+A dry run (ECO_DRY=1, commit c1ef56c with the split of largest drivers not yet in, 8 threads) showed the
+approach: 273 pins over a limit before, 93 after three rounds of upsizing, then setup::
+
+    eco: before, extracted, ss setup WNS -0.413 ns TNS -13.856 ns, hold WNS 0.218 ns TNS 0.000 ns
+    [INFO RSZ-0051] Resized 48 instances: 48 up, 0 up match, 0 down, 0 VT
+    eco: sizing pass 1, extracted, ss setup WNS 0.029 ns TNS 0.000 ns, hold WNS 0.218 ns TNS 0.000 ns
+    [INFO RSZ-0051] Resized 3 instances: 3 up, 0 up match, 0 down, 0 VT
+    eco: sizing pass 2, extracted, ss setup WNS 0.113 ns TNS 0.000 ns, hold WNS 0.218 ns TNS 0.000 ns
+
+The run (eco.tcl of commit c1ef56c, 12 threads, from 8_eco)::
+
+    eco: electrical round 1, 273 pins over a limit, 36 drivers resized, 11 nets buffered
+    eco: electrical round 2, 58 pins over a limit, 0 drivers resized, 12 nets buffered
+    eco: electrical round 3, 14 pins over a limit, 0 drivers resized, 4 nets buffered
+    [INFO RSZ-0051] Resized 49 instances: 49 up, 0 up match, 0 down, 0 VT
+    eco: sizing pass 1, extracted, ss setup WNS 0.029 ns TNS 0.000 ns, hold WNS 0.218 ns TNS 0.000 ns
+    eco: sizing pass 2, extracted, ss setup WNS 0.113 ns TNS 0.000 ns, hold WNS 0.218 ns TNS 0.000 ns
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+    eco: 830 decaps removed beside 125 new or resized cells
+    eco: 125 instances new, resized or moved, 269 nets to route again
+    [INFO DRT-0199]   Number of violations = 5344.
+    ...                                      1476, 1360, 503, 158, 71, 24, 24
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 48 net violations.
+    [INFO GRT-0015] Inserted 294 diodes.
+    [INFO DRT-0199]   Number of violations = 10819.
+    ...                                      3544, 2920, 1460, 689, 268, 69, 27, 26, 26, 6, 3, 3
+    [INFO DRT-0199]   Number of violations = 0.
+    eco: after, extracted, ss setup WNS -0.175 ns TNS -0.781 ns, hold WNS 0.210 ns TNS 0.000 ns
+    eco: after, extracted, ff setup WNS 3.809 ns TNS 0.000 ns, hold WNS 0.050 ns TNS 0.000 ns
+    eco: 0 routing violations, 10 nets with antenna violations
+
+The first detailed route took 21 minutes and the antenna round's 33. Against the second pass: setup -0.413 to
+-0.175 ns at ss (TNS -13.9 to -0.8 ns, 9 endpoints, all clock gate enables), slew pins in the ECO's report 279 to
+83, capacitance pins 13 to 7, antenna nets 40 to 10. Of the 0.29 ns between the edits' reading and the routed
+one, the run does not tell apart the reroutes of the 125 moved cells' nets and the 294 diodes on slow nets; most
+of the 83 slew pins are diodes and gates on nets that took diodes in the round (u_slots.free_avail's D net, 11
+diodes, 1.94 ns). The same flip-flop nets were split in each of the three rounds (load_offset[8] four times
+over), and one still had 0.42 pF on its driver after the last. The antenna round's route started from 10,819
+violations, twice the first route's; its diodes were placed into rows full of decaps, which the round did not
+take out first (whether that caused the count was not checked).
+
+Whole sign-off run of the third pass's GDS (``make signoff SIGNOFF_ARGS=--record`` in a worktree of c1ef56c,
+8 threads, beside the fourth pass)::
+
+    OPEN  antenna      0 of 1 items passed, 496 s
+            fail nets: 10 nets break an antenna rule: _002320_ on met3 at place17698/A (ratio 1453.64, at most 400.00), ...
+    OPEN  electrical   13 of 19 items passed, 1350 s
+            fail slew/func/ss_100C_1v60: 84 pins over; worst ANTENNA_16131/DIODE 1.94 ns (at most 1.5), ...
+            fail capacitance/func/ss_100C_1v60: 7 pins over; worst place15497/X 251.4 fF (at most 198.7), _111561_/Y 147.8 fF (at most 130)
+            fail capacitance/func/tt_025C_1v80: 1 pins over; worst u_intake.u_task_store_3.u_macro/dout0[2] 27.78 fF (at most 27.56)
+    OPEN  slack        44 of 45 items passed, 1357 s
+            fail setup/func/ss_100C_1v60: -0.18511 ns (at least 0), u_intake.step[3]$_DFFE_PN0P_/Q to u_walker.g_slot[4].u_gate.u_cell_clone_36/GATE; 10 of 35417 endpoints miss, by 0.8776 ns in all
+    PASS  drc          3 of 3 items passed, 5343 s
+    SIGNOFF OPEN napoli_wde (not signed off): 26 passed; open: antenna, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Every other check passed, and so did the project's own checks on 9_eco (approved cells, hold buffers 1.31%, scan
+shift, four-state reset). The ECO's own extraction read -0.175 ns and 83 slew pins where sign-off reads -0.185 ns
+and 84. One SRAM output that the flow read under 27.56 fF (dout0[2] of u_intake.u_task_store_3) reads 27.78 fF
+at tt in sign-off, so the flow's view of that limit has no margin.
+
+Fourth ECO pass (10_eco, eco/fixes_4.txt)
+----------------------------------------
+
+eco.tcl of commit 4ad1339: a gate or flip-flop at its largest size gets a buf_8 beside it in front of all its
+loads, instead of splits, and each net gets buffers once; the antenna round takes out the decaps beside the
+violating gates first. The list repeats the repairs on the third pass's extraction (no split, no scan-enable
+change). From 9_eco, 8 threads::
+
+    eco: before, extracted, ss setup WNS -0.175 ns TNS -0.781 ns, hold WNS 0.210 ns TNS 0.000 ns
+    eco: net net24374, driver at its largest size, split into 5 parts
+    eco: sky130_fd_sc_hd__buf_8 beside u_intake.job_value\[2\]$_DFFE_PP_/Q
+    eco: electrical round 1, 83 pins over a limit, 8 drivers resized, 5 nets buffered
+    eco: electrical round 2, 0 pins over a limit, 0 drivers resized, 0 nets buffered
+    [INFO RSZ-0051] Resized 7 instances: 7 up, 0 up match, 0 down, 0 VT
+    eco: sizing pass 1, extracted, ss setup WNS 0.104 ns TNS 0.000 ns, hold WNS 0.210 ns TNS 0.000 ns
+    [INFO RSZ-0032] Inserted 2 hold buffers.
+    eco: 173 decaps removed beside 25 new or resized cells
+    eco: 25 instances new, resized or moved, 58 nets to route again
+    [INFO DRT-0199]   Number of violations = 2037.
+    ...                                      649, 561, 129, 52, 16, 16
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 10 net violations.
+    eco: antenna round 1, 10 nets with antenna violations, 204 decaps removed beside 36 gate pins
+    [INFO GRT-0015] Inserted 90 diodes.
+    [INFO DRT-0199]   Number of violations = 3880.
+    ...                                      1323, 1090, 521, 270, 175, 154, 127, 127, 101, 12, 6, 6
+    [INFO DRT-0199]   Number of violations = 0.
+    eco: after, extracted, ss setup WNS 0.107 ns TNS 0.000 ns, hold WNS 0.209 ns TNS 0.000 ns
+    eco: after, extracted, ff setup WNS 3.810 ns TNS 0.000 ns, hold WNS 0.050 ns TNS 0.000 ns
+    eco: 0 routing violations, 1 nets with antenna violations
+
+The first route took 19 minutes and the antenna round's 41 (beside the third pass's sign-off run). With only
+resizes and buffers beside drivers, the routed setup (+0.107 ns) equals what the edits read (+0.104 ns). The
+antenna round's route started from 3,880 violations with room made beside the gates, against 10,819 in the third
+pass without it. Still in the ECO's report after the route: 38 slew pins at ss, up to 1.67 ns, on nets that took
+diodes in the round (_002330_, whose driver was upsized from clkinv_1 in this pass, and place17698's net), 2
+capacitance pins (_082625_/Y, place17238/X), and one antenna net. Each antenna round thus loads slow nets that
+the electrical repair, which runs before it, has already passed; an electrical repair after the round would need
+another route.
+
+Neither pass reran the stages before it. The third pass ran from 8_eco as built by eco.tcl of a8d0a3b, and the
+fourth from 9_eco as built by eco.tcl of c1ef56c; the fourth pass's own script (4ad1339) is the committed one. After
+each change to eco.tcl, the earlier ECO stages were marked current by hand in the build folder. The committed
+script would run the earlier lists differently (the row step, the extraction read again after each repair), so a
+rebuild from a clean checkout gives other figures for every pass; it has not been run.
+
+Whole sign-off run of the fourth pass's GDS (``make signoff SIGNOFF_ARGS=--record`` in a worktree of 1e09f12, 8
+threads; runs/signoff.csv)::
+
+    OPEN  antenna      0 of 1 items passed, 726 s
+            fail nets: 1 nets break an antenna rule: net24376 on met1 at u_intake.g_status[0].u_gate.u_cell_clone_1/SCE (ratio 404.64, at most 400.00)
+    OPEN  electrical   13 of 19 items passed, 1521 s
+            fail slew/func/ss_100C_1v60: 39 pins over; worst _079926_/A2 1.666 ns (at most 1.5), ANTENNA_15920/DIODE 1.666 ns (at most 1.5)
+            fail capacitance/func/ss_100C_1v60: 2 pins over; worst _082625_/Y 225.1 fF (at most 209.7), place17238/X 90.82 fF (at most 81.49)
+            fail capacitance/func/tt_025C_1v80: 1 pins over; worst u_intake.u_task_store_3.u_macro/dout0[2] 27.78 fF (at most 27.56)
+    FAIL  slack        45 of 46 items passed, 1543 s
+            fail pending/*: nothing fails under the pending row napoli_wde:slack: remove the row
+    PASS  lvs          11 of 11 items passed, 3347 s
+    PASS  drc          3 of 3 items passed, 5823 s
+    SIGNOFF FAIL napoli_wde (not signed off): 26 passed; failed: slack; open: antenna, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup is met in both modes at every corner: +0.103 ns at ss in func mode (setup.rpt of the run; +7.72 ns in shift
+mode), hold +0.052 ns at ff. The slack row is removed from signoff/pending. The run's figures are in signoff.csv
+(cell area 1,034,020 um2, power 135.7 mW).
+
+Layout picture of the fourth pass's database: final_1e09f12.png (scripts/layout_image.tcl, from make signoff).
+The hand-off views were written from 10_eco.odb by flow/handoff.tcl, one corner a session, as make handoff runs it.

@@ -6,19 +6,20 @@ host memory and sends Data-Out PDUs (RFC 7143, section 11.7) with header and dat
 each PDU to its connection's TCP send window. It is one flat block in sky130_fd_sc_hd, restricted to the fab's
 yield-approved cell subset, at 78.125 MHz, with ten OpenRAM SRAM macros from the kit.
 
-![Second ECO pass's database, flow of commit a8d0a3b: logic in the west region, SRAM tiers against the east edge](runs/final_a8d0a3b.png)
+![Fourth ECO pass's database, flow of commit 1e09f12: logic in the west region, SRAM tiers against the east edge](runs/final_1e09f12.png)
 
 ## Status
 
 The RTL is complete at full size with all ten macros, the testbench passes on it, and the RTL is frozen at commit
 df32996 with the outline that 46% starting utilization gives for its netlist (Napoli-WDE Specification, Outline).
 The design is **not signed off**. The committed flow runs from a clean checkout to GDS: detailed route, antenna
-diodes, final database, and two ECO passes, each with its own detailed route (0 routing violations). The whole
-`signoff` run of the second pass's GDS (flow scripts of commit a8d0a3b, recorded in runs/signoff.csv) fails three
-checks, which stay open in signoff/pending: slack (setup -0.421 ns at ss, 96 endpoints), electrical (280 pins over
-the slew limit at ss, 13 over a capacitance limit) and antenna (40 nets). The clocks check finds no miss (it
-failed only on its pending row, since removed). The kit's DRC deck finds nothing in the GDS (SRAMs as black
-boxes; density not checked), and LVS matches. Figures below come from the RTL of commit df32996 (placement run 4
+diodes, final database, and four ECO passes, each with its own detailed route (0 routing violations). The whole
+`signoff` run of the fourth pass's GDS (flow scripts of commit 1e09f12, recorded in runs/signoff.csv) ends SIGNOFF FAIL
+(26 checks pass). Setup now holds at every corner and mode (+0.103 ns at ss), so the slack check failed only on
+its pending row, which is removed; electrical (39 slew pins and 2 capacitance pins at ss, 1 SRAM output at tt) and
+antenna (1 net) stay open in signoff/pending. The kit's DRC deck finds nothing in the GDS (SRAMs as black boxes;
+density not checked), and LVS matches.
+Figures below come from the RTL of commit df32996 (placement run 4
 in runs/placement.rst) unless a row names another run.
 
 Closed:
@@ -31,39 +32,44 @@ Closed:
 - the four-state reset check on the RTL and the synthesized netlist; scan shift through all eight chains on the
   placed netlist
 - RTL freeze, with the outline stated in the specification and held by goals in signoff/napoli_wde.toml
-- in the whole sign-off run of the second ECO pass's database (flow of a8d0a3b), these checks pass: gate
-  simulation, equivalence, RTL match, structure, crossings, placement, macros, grid, routing, power, IR drop, DRC,
-  LVS, corners, parasitics, sdc, constrained, exceptions and clocks, the port skew window included (and lock,
-  design, size, bench, coverage, mutants, goals)
-- the project's own checks on the second ECO pass's database and netlist (run beside the sign-off run): approved
-  cells only in the synthesized, final and both ECO netlists and the database; floorplan; hold buffers 1.31% of the
-  standard-cell area (2,709 buffers, 13,563 um2); scan shift through all eight chains on the ECO netlist (12,696
-  cycles of 40 ns); four-state reset
-- hand-off views from the same database with `make handoff`: netlist, abstract LEF, SDC, SPEF, GDS, and one timing
-  model for each of ss, tt and ff, each written in a session with only that corner loaded
+- in the whole sign-off run of the fourth ECO pass's database (flow of 1e09f12), these checks pass: slack (setup
+  +0.103 ns at ss and hold +0.052 ns at ff, both modes, every corner), gate simulation, equivalence, RTL match,
+  structure, crossings, placement, macros, grid, routing, power, IR drop, DRC, LVS, corners, parasitics, sdc,
+  constrained, exceptions and clocks, the port skew window included (and lock, design, size, bench, coverage,
+  mutants, goals)
+- the project's own checks on the fourth ECO pass's database and netlist (run beside the sign-off run): approved
+  cells only in the synthesized, final and all four ECO netlists and the database; floorplan; hold buffers 1.31% of
+  the standard-cell area (2,712 buffers, 13,578 um2); scan shift through all eight chains on the ECO netlist; four-state
+  reset
+- hand-off views from the same database (flow/handoff.tcl, as `make handoff` runs it): netlist, abstract LEF, SDC,
+  SPEF, GDS, and one timing model for each of ss, tt and ff, each written in a session with only that corner loaded
 
 Open:
-- setup at ss: -0.421 ns, 96 of 35,417 endpoints (14.4 ns in all), at arbiter r_full registers and copied clock
-  gates' enables. The second ECO pass repaired on placement estimates of the nets it changed and read +0.128 ns;
-  with every net estimated from placement, this design reads about 1.2 ns better than its extraction (runs/route.rst)
-- electrical: 280 pins over the slew limit at ss and 12 at tt and ff (worst the scan-enable branch net
-  scan_enable_branch_4_net, 3.91 ns, which repair_design left as it was; antenna diodes on slow nets), 13 pins over
-  a capacitance limit at ss and 5 at tt (SRAM dout0 pins)
-- antenna: 40 nets over the ratio after the second pass's route (30 after the first). Each repair round is another
-  pass of the router over the whole die, and the flow runs none by default
-- a trial third pass (not in the flow) repaired to +0.041 ns on estimates and read -2.420 ns once routed: a net
-  that the ECO routed again came back several hundred um longer than before (runs/route.rst). The ECO does not
-  check rerouted nets' lengths, and its step that puts new cells onto a row can move a resized cell that stands on
-  a row boundary one row down, which reroutes its nets for nothing
+- electrical: 39 pins over the slew limit at ss (worst _079926_/A2 and the antenna diodes on its net, 1.666 ns
+  against 1.5), none at tt or ff; 2 pins over a capacitance limit at ss (_082625_/Y, place17238/X) and 1 at tt (an
+  SRAM output, dout0[2] of u_intake.u_task_store_3, 27.78 fF against 27.56, which the flow's own extraction reads
+  under the limit). The fourth pass left no pin over a limit on its own extraction before its route; its antenna
+  round then put diodes on slow nets, and a repair after the round would need another route
+- antenna: 1 net over the ratio (net24376 on met1 at a copied clock gate's SCE pin, 404.64 against 400) after the
+  fourth pass's antenna round (10 after the third pass, 40 after the second)
+- the ECO does not compare rerouted nets' lengths with their estimates or earlier routes; the third and fourth
+  passes change nets mostly by resizing and buffers beside drivers, and the fourth pass's routed setup matched its
+  pre-route reading, but no check stops a pass whose rerouted net detours (as one did in a trial on the second
+  pass's database, runs/route.rst)
 - standard cells are 87,440 against the planned 36,000 at the lowest accepted slot count; an area-oriented mapping
   came to 67,930 but missed placed setup by 6.8 ns (runs/trial_synthesis.rst)
 - the detailed route of route run 2 (5_2_droute.odb, 7 threads), which the later stages start from, was not
   repeated from its global route to show that it repeats; a rerun was stopped in its first iteration
 - every detailed route on the routed database stopped at one reset pin without an access point (DRT-1231) until
   the ECO list named that pin; a retry in the same session stalls (runs/route.rst)
-- the databases that the ECO passes start from were built by the scripts of fc7fd40; later commits changed only
-  the name of detailed route's DRC report and comments in droute.tcl, antenna.tcl and reroute.tcl, and added the
-  second pass's list kinds to eco.tcl, so those stages were not run again (runs/route.rst)
+- the stages were not all built by the committed scripts. The databases up to 7_eco were built by the scripts of
+  fc7fd40 (later commits changed only detailed route's DRC report name and comments there), 8_eco by eco.tcl of
+  a8d0a3b, 9_eco by eco.tcl of c1ef56c and 10_eco by eco.tcl of 4ad1339, which is the committed one. Each change
+  to eco.tcl was marked current by hand in the build folder rather than rerunning the passes before it (about an
+  hour each). The committed eco.tcl behaves differently on the earlier lists: it snaps new and resized cells to the
+  nearest row foot, reads the extraction again after every repair, and has new list kinds. So `make signoff` from a
+  clean checkout reruns all four passes with it, and their figures will differ from the recorded ones; that
+  rebuild has not been run (runs/route.rst)
 - the SDC sets no clock-path transition limit (set_max_transition applies to the design only), so the clock slew
   measurement at every tree pin that such a limit calls for does not apply; sign-off's own clock-pin slew limit
   (150 ps at tt) passes
@@ -73,22 +79,22 @@ Open:
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clk_core setup at ss, 1.60 V, 100 C | 12.8 ns, 0.4 ns uncertainty, 5% OCV | +0.465 ns placed, estimated wires, ideal clocks (TNS 0); -0.026 ns at global route with the tree (route run 2); sign-off: -0.421 ns (96 endpoints, 14.4 ns in all) on the second ECO pass's database, flow of a8d0a3b (-0.823 ns after the first pass, flow of fc7fd40) | runs/placement.rst, run 4; runs/route.rst; runs/signoff.csv |
-| hold at ff, 50 ps uncertainty | no violation | +0.043 ns after the tree, estimated wires; sign-off: +0.050 ns, met in both modes at every corner on the second ECO pass's database, flow of a8d0a3b | runs/route.rst; runs/signoff.csv |
+| clk_core setup at ss, 1.60 V, 100 C | 12.8 ns, 0.4 ns uncertainty, 5% OCV | +0.465 ns placed, estimated wires, ideal clocks (TNS 0); -0.026 ns at global route with the tree (route run 2); sign-off: +0.103 ns on the fourth ECO pass's database, flow of 1e09f12, met in both modes at every corner (-0.185 ns after the third pass, -0.421 ns after the second, -0.823 ns after the first) | runs/placement.rst, run 4; runs/route.rst; runs/signoff.csv |
+| hold at ff, 50 ps uncertainty | no violation | +0.043 ns after the tree, estimated wires; sign-off: +0.052 ns at ff, met in both modes at every corner on the fourth ECO pass's database, flow of 1e09f12 | runs/route.rst; runs/signoff.csv |
 | clk_rx | 16.0 ns | +4.58 ns placed | runs/placement.rst, run 4 |
-| scan shift | 25 MHz, 40 ns | all eight chains shift in simulation of the second ECO pass's netlist, flow of a8d0a3b (make check-scan); shift-mode timing is part of the sign-off slack check, which fails on func-mode setup only | make signoff |
+| scan shift | 25 MHz, 40 ns | all eight chains shift in simulation of the fourth ECO pass's netlist, flow of 1e09f12 (make check-scan); shift-mode timing passes in sign-off at every corner (setup +7.72 ns at ss) | make signoff |
 | port budgets | desc/sts 4.5, rdreq/rdat 5.8, rx 8.0 of 16, pdu 6.4 ns | SDC holds them (early sign-off sdc PASS) | build of the ci target |
 | west-to-east data beat | at most 6 cycles | 6 (FIGURE data_latency_cycles) | bench test=workload |
 | payload throughput | at least 4,000 Mb/s | 4,934 Mb/s | bench test=workload |
 | 8 KB PDU with both digests | at most 1,031 cycles | 1,031 | bench test=workload |
 | starting utilization | 46% at 1.5:1 | 46.0%, core 3,073.26 x 2,048.16 um, die 3,103.62 x 2,075.36 um (frozen) | runs/placement.rst, run 4 |
 | standard cells | about 36,000 | 87,440 without buffers and ties (91,781 in all), BURST_SLOTS 8 | runs/placement.rst, run 4 |
-| routing layers | signals li1 to met4, met5 power only | detailed route on met1 to met4 (li1 inside cells), 0 violations after each ECO pass's route; sign-off routing passes, flow of a8d0a3b | runs/route.rst; runs/signoff.csv |
+| routing layers | signals li1 to met4, met5 power only | detailed route on met1 to met4 (li1 inside cells), 0 violations after each ECO pass's route; sign-off routing passes, flow of 1e09f12 | runs/route.rst; runs/signoff.csv |
 | global route | no overflow | 0 after the tree, route runs 1 and 2 (38.9% of met1 to met4); the placed design's own global route of run 4 stops with GRT-0228 | runs/route.rst, runs/placement.rst |
-| static IR drop | within 3% per rail, 6 mW per SRAM | sign-off ir passes (static, supplies fed over their met5 pin shapes), flow of a8d0a3b | runs/signoff.csv |
-| hold buffers | under 8% of standard-cell area | 1.39% after the tree (RTL 93b9353); 1.31% (2,709 buffers, 13,563 um2) on the second ECO pass's database, flow of a8d0a3b (make check-hold) | runs/clock_tree.rst |
-| approved cells | no other instance in any netlist or database | synthesized, final and both ECO netlists and the second pass's database pass check-cells, flow of a8d0a3b | make signoff |
-| sign-off | SIGNOFF PASS | not passed: the whole run of the second ECO pass's database (flow of a8d0a3b) ends SIGNOFF FAIL on slack, electrical and antenna (listed open) and on the pending row of clocks, which now passes, since removed | runs/signoff.csv |
+| static IR drop | within 3% per rail, 6 mW per SRAM | sign-off ir passes (static, supplies fed over their met5 pin shapes), flow of 1e09f12 | runs/signoff.csv |
+| hold buffers | under 8% of standard-cell area | 1.39% after the tree (RTL 93b9353); 1.31% (2,712 buffers, 13,578 um2) on the fourth ECO pass's database, flow of 1e09f12 (make check-hold) | runs/clock_tree.rst |
+| approved cells | no other instance in any netlist or database | synthesized, final and all four ECO netlists and the fourth pass's database pass check-cells, flow of 1e09f12 | make signoff |
+| sign-off | SIGNOFF PASS | not passed: the whole run of the fourth ECO pass's database (flow of 1e09f12) ends SIGNOFF FAIL on the pending row of slack, which now passes and is removed, with electrical and antenna open (listed in signoff/pending) | runs/signoff.csv |
 
 ## Layout of the repository
 
@@ -99,7 +105,7 @@ Open:
 | model/ | reference model (SystemVerilog) and the two Murphi protocol models |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | the block's Tcl flow: synthesis, floorplan, scan, power grid, placement, clock tree, routing, ECO, hand-off |
-| eco/ | fix lists of the two ECO passes on the routed database (fixes.txt, fixes_2.txt), which flow/eco.tcl reads |
+| eco/ | fix lists of the four ECO passes on the routed database (fixes.txt to fixes_4.txt), which flow/eco.tcl reads |
 | scripts/ | approved cell list, cell, floorplan, hold buffer and layout picture scripts |
 | signoff/ | sign-off configuration, locked limits and the list of open items |
 | doc/ | specification, ports and registers, integration notes, design review, protocol models |
