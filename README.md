@@ -39,8 +39,8 @@ Closed:
   mutants, goals)
 - the project's own checks on the fourth ECO pass's database and netlist (run beside the sign-off run): approved
   cells only in the synthesized, final and all four ECO netlists and the database; floorplan; hold buffers 1.31% of
-  the standard-cell area (2,712 buffers, 13,578 um2); scan shift through all eight chains on the ECO netlist; four-state
-  reset
+  the standard-cell area (2,712 buffers, 13,578 um2); scan shift through all eight chains on the ECO netlist (12,696
+  cycles of 40 ns, two seeds); four-state reset on the RTL and the synthesized netlist
 - hand-off views from the same database (flow/handoff.tcl, as `make handoff` runs it): netlist, abstract LEF, SDC,
   SPEF, GDS, and one timing model for each of ss, tt and ff, each written in a session with only that corner loaded
 
