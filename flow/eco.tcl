@@ -21,9 +21,10 @@
 #                                extraction read again (see repair_by_sizing)
 #   repair hold MARGIN_NS        repair_timing -hold (buffers only), setup kept
 #   repair design                repair_design (slew, capacitance, fanout)
-#   repair electrical            the drivers of pins over a slew or capacitance limit on the
+#   repair electrical [MARGIN]   the drivers of pins over a slew or capacitance limit on the
 #                                extraction take their family's largest approved size, and an SRAM
-#                                output a buffer (see repair_electrical)
+#                                output a buffer (see repair_electrical); with MARGIN (a fraction),
+#                                a pin counts as over once it is within MARGIN of its limit
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/reroute.tcl
@@ -137,6 +138,8 @@ foreach line [split [read $handle] \n] {
     } elseif {$kind eq "repair" && $what eq "setup" && [llength $words] == 4 && [string is double -strict $value]
               && [lindex $words 3] eq "sizes"} {
     } elseif {$kind eq "repair" && $what in {design electrical} && [llength $words] == 2} {
+    } elseif {$kind eq "repair" && $what eq "electrical" && [llength $words] == 3 && [string is double -strict $value]
+              && $value >= 0 && $value < 0.5} {
     } elseif {$kind eq "reroute" && [llength $words] == 2} {
     } else {
         error "ECO list: cannot read '$line'"
@@ -210,13 +213,27 @@ read_parasitics
 if {$estimated} { puts "eco: nets that the repairs change are estimated from placement" }
 report_slack "before, extracted"
 
-# Pins over a slew or capacitance limit at either corner, from the checks' report
-proc electrical_violators {report} {
-    report_check_types -max_slew -max_capacitance -violators > $report
+# Pins over a slew or capacitance limit at either corner, from the checks' report; with a margin,
+# every pin is listed and those within the margin of their limit count too. The flow's repairs
+# leave hundreds of pins just under the slew limit (310 within 0.05 ns of 1.5 ns after the fourth
+# pass), and the antenna round's diodes, or a route that differs from its estimate, then put those
+# of the rerouted nets over it (39 pins after the fourth pass).
+proc electrical_violators {report {margin 0}} {
+    if {$margin > 0} {
+        report_check_types -max_slew -max_capacitance -max_count 10000000 -digits 5 -no_line_splits > $report
+    } else {
+        report_check_types -max_slew -max_capacitance -violators -no_line_splits > $report
+    }
     set pins {}
     set handle [open $report]
     foreach line [split [read $handle] \n] {
-        if {[regexp {^(\S+)\s.*VIOLATED} $line -> name] && $name ni $pins} { lappend pins $name }
+        if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((MET|VIOLATED)\)} $line -> name limit value - state]} {
+            if {$state eq "VIOLATED" || $value > $limit * (1 - $margin)} {
+                if {$name ni $pins} { lappend pins $name }
+            }
+        } elseif {[regexp {VIOLATED|\(MET\)} $line]} {
+            error "repair electrical: cannot read '$line' in $report"
+        }
     }
     close $handle
     return $pins
@@ -243,11 +260,11 @@ proc family_sizes {master} {
 # inverter at its largest size is split by squares of its loads. Each net gets buffers once. Up to
 # three rounds, each judged on the extraction read again.
 set electrical_buffered [dict create]
-proc repair_electrical {} {
+proc repair_electrical {{margin 0}} {
     set block [ord::get_db_block]
     set report $::flow_dir/reports/${::to}_electrical.rpt
     for {set round 1} {$round <= 3} {incr round} {
-        set pins [electrical_violators $report]
+        set pins [electrical_violators $report $margin]
         set done {}
         set resized 0
         set buffered 0
@@ -265,8 +282,11 @@ proc repair_electrical {} {
             set iterm [sta::sta_to_db_pin $driver]
             if {$iterm eq "NULL"} { lappend left "[get_full_name $net] (driven by a port)"; continue }
             set inst [$iterm getInst]
-            if {[dict exists $done [$inst getName]]} continue
-            dict set done [$inst getName] 1
+            # Each driver pin once a round; a cell that this round resized waits for the next round
+            # (an SRAM or a cell with two outputs drives several nets).
+            set key [$inst getName]/[[$iterm getMTerm] getName]
+            if {[dict exists $done $key] || [dict exists $done [$inst getName]]} continue
+            dict set done $key 1
             set master [[$inst getMaster] getName]
             set dbnet [$iterm getNet]
             if {[dict exists $::electrical_buffered [$dbnet getName]]} {
@@ -292,6 +312,7 @@ proc repair_electrical {} {
                 continue
             }
             if {![$inst swapMaster [[ord::get_db] findMaster $largest]]} { error "repair electrical: [$inst getName] cannot become $largest" }
+            dict set done [$inst getName] 1
             puts "eco: [$inst getName] from $master to $largest for [get_full_name $net]"
             incr resized
         }
@@ -323,7 +344,7 @@ proc repair_electrical {} {
             puts "eco: $buffer beside [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
             incr buffered
         }
-        puts "eco: electrical round $round, [llength $pins] pins over a limit, $resized drivers resized, $buffered nets buffered"
+        puts "eco: electrical round $round, [llength $pins] pins over a limit (margin $margin), $resized drivers resized, $buffered nets buffered"
         if {$resized + $buffered == 0} break
         read_parasitics
     }
@@ -405,7 +426,7 @@ foreach fix $fixes {
         repair_design
         set_case_analysis [expr {$::env(SIGNOFF_MODE) eq "shift"}] $held
     } elseif {$target eq "electrical"} {
-        repair_electrical
+        repair_electrical [expr {[llength $fix] == 3 ? $master : 0}]
     } elseif {$target eq "setup" && [lindex $fix 3] eq "sizes"} {
         repair_by_sizing $master
     } elseif {$target eq "setup"} {
