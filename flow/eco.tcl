@@ -466,6 +466,8 @@ foreach inst $grown {
     }
 }
 puts "eco: $onrow new cells moved onto the nearest row"
+set spots [dict create]
+foreach inst $grown { dict set spots [$inst getName] [$inst getLocation] }
 foreach inst $grown { incr decaps [free_room $inst 10] }
 puts "eco: $decaps decaps removed beside [llength $grown] new or resized cells"
 # A cell that finds no free site within reach (DPL-0035; a repair buffer among dense logic in a
@@ -501,6 +503,56 @@ for {set attempt 1} {1} {incr attempt} {
     }
     incr decaps $more
     puts "eco: legalization failed at [expr {[llength $names] / 2}] cells, $more decaps removed within $margin um of them"
+}
+
+# Legalization with every other cell locked moves a grown cell wherever a gap is wide enough: the
+# fifth pass's first run moved eight upsized cells 77 to 297 um, and their nets, which the
+# extraction still read as short, came out up to 0.09 pF longer (setup -0.183 ns and 65 slew pins
+# after the route). A cell that lands more than FAR um from where it stood goes back, the cells
+# within REACH um of it are freed as well, so that they can shift to make room, and legalization
+# runs again, with three times the reach each time, up to three times. A cell still far is an error.
+set far_um 15
+proc far_cells {grown spots limit} {
+    set far {}
+    foreach inst $grown {
+        lassign [dict get $spots [$inst getName]] x0 y0
+        lassign [$inst getLocation] x y
+        set moved [ord::dbu_to_microns [expr {abs($x - $x0) + abs($y - $y0)}]]
+        if {$moved > $limit} { lappend far $inst $moved }
+    }
+    return $far
+}
+set reach 10
+for {set attempt 1} {1} {incr attempt} {
+    set far [far_cells $grown $spots $far_um]
+    if {![llength $far]} break
+    foreach {inst moved} $far { puts "eco: [$inst getName] ([[$inst getMaster] getName]) moved [format %.1f $moved] um in legalization" }
+    if {$attempt > 3} { error "eco: [expr {[llength $far] / 2}] cells still more than $far_um um from their places after legalization" }
+    set boxes {}
+    foreach {inst moved} $far {
+        $inst setLocation {*}[dict get $spots [$inst getName]]
+        set b [$inst getBBox]
+        set r [ord::microns_to_dbu $reach]
+        lappend boxes [list [expr {[$b xMin] - $r}] [expr {[$b yMin] - $r}] [expr {[$b xMax] + $r}] [expr {[$b yMax] + $r}]]
+    }
+    set locked [lock_unchanged $block $insts_before]
+    set freed 0
+    foreach inst $locked {
+        set b [$inst getBBox]
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {[$b xMax] > $x0 && [$b xMin] < $x1 && [$b yMax] > $y0 && [$b yMin] < $y1} {
+                $inst setPlacementStatus PLACED
+                incr freed
+                break
+            }
+        }
+    }
+    puts "eco: [expr {[llength $far] / 2}] cells moved more than $far_um um; back to their places, with $freed cells within $reach um of them free to move"
+    set failed [catch { detailed_placement } message]
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    if {$failed} { error $message }
+    set reach [expr {$reach * 3}]
 }
 
 # A dry run (ECO_DRY=1) judges a list on the legalized edits and stops: nothing is routed or written.
