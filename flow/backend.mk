@@ -2,11 +2,11 @@
 
 .PHONY: cts route final gds eco handoff check-hold check-hold-failing
 
-# The fifth ECO pass's database and GDS are the ones that sign-off reads (signoff/napoli_wde.toml,
+# The sixth ECO pass's database and GDS are the ones that sign-off reads (signoff/napoli_wde.toml,
 # [files]).
-SIGNOFF_STAGE := 11_eco
+SIGNOFF_STAGE := 12_eco
 # every ECO pass, each of whose netlists the approved-cell check reads
-ECO_STAGES := 7_eco 8_eco 9_eco 10_eco 11_eco
+ECO_STAGES := 7_eco 8_eco 9_eco 10_eco 11_eco 12_eco
 
 # Detailed routing starts only when global routing leaves timing at least this close. The antenna
 # diodes load the long nets (0.3 ns of setup on the frozen netlist), so route.tcl repairs once more
@@ -105,6 +105,8 @@ ECO_ANTENNA_ROUNDS_4 ?= 1
 # pass's single round); the second runs only if the first leaves a net over a ratio.
 ECO_LIST_5 ?= eco/fixes_5.txt
 ECO_ANTENNA_ROUNDS_5 ?= 2
+ECO_LIST_6 ?= eco/fixes_6.txt
+ECO_ANTENNA_ROUNDS_6 ?= 2
 eco: $(FLOW_DIR)/$(SIGNOFF_STAGE).gds
 $(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/7_eco.def $(FLOW_DIR)/7_eco.v &: $(call hashes,flow/eco.tcl flow/reroute.tcl $(FLOW_DIR)/6_final.odb $(ECO_LIST) $(CELLS_DIR)/approved.txt) $(STAGE_INPUTS) $(SDC_INPUTS) | $(LOGS)
 	ECO_FROM=6_final ECO_TO=7_eco ECO_LIST=$(ECO_LIST) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco.log
@@ -121,6 +123,9 @@ $(FLOW_DIR)/10_eco.odb $(FLOW_DIR)/10_eco.def $(FLOW_DIR)/10_eco.v &: $(call has
 $(FLOW_DIR)/11_eco.odb $(FLOW_DIR)/11_eco.def $(FLOW_DIR)/11_eco.v &: $(call hashes,flow/eco.tcl flow/reroute.tcl $(FLOW_DIR)/10_eco.odb $(ECO_LIST_5) $(CELLS_DIR)/approved.txt) $(STAGE_INPUTS) $(SDC_INPUTS) | $(LOGS)
 	ECO_FROM=10_eco ECO_TO=11_eco ECO_LIST=$(ECO_LIST_5) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS_5) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/11_eco.log
 	grep '^eco:' $(LOGS)/11_eco.log
+$(FLOW_DIR)/12_eco.odb $(FLOW_DIR)/12_eco.def $(FLOW_DIR)/12_eco.v &: $(call hashes,flow/eco.tcl flow/reroute.tcl $(FLOW_DIR)/11_eco.odb $(ECO_LIST_6) $(CELLS_DIR)/approved.txt) $(STAGE_INPUTS) $(SDC_INPUTS) | $(LOGS)
+	ECO_FROM=11_eco ECO_TO=12_eco ECO_LIST=$(ECO_LIST_6) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS_6) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/12_eco.log
+	grep '^eco:' $(LOGS)/12_eco.log
 
 # Hand-off views, each timing model in a session of its own
 HANDOFF_DIR ?= build/handoff

@@ -6,7 +6,7 @@ patience = 4
 # The stage whose database and GDS are judged: the ECO stage's, which the flow ends with.
 # -D stage=6_final judges the final database before the ECO.
 [vars]
-stage = "11_eco"
+stage = "12_eco"
 
 [files]
 synth = "build/flow/1_synth.v"
