@@ -108,24 +108,18 @@ ECO_ANTENNA_ROUNDS_5 ?= 2
 ECO_LIST_6 ?= eco/fixes_6.txt
 ECO_ANTENNA_ROUNDS_6 ?= 2
 eco: $(FLOW_DIR)/$(SIGNOFF_STAGE).gds
-$(FLOW_DIR)/7_eco.odb $(FLOW_DIR)/7_eco.def $(FLOW_DIR)/7_eco.v &: $(call hashes,flow/eco.tcl flow/reroute.tcl $(FLOW_DIR)/6_final.odb $(ECO_LIST) $(CELLS_DIR)/approved.txt) $(STAGE_INPUTS) $(SDC_INPUTS) | $(LOGS)
-	ECO_FROM=6_final ECO_TO=7_eco ECO_LIST=$(ECO_LIST) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco.log
-	grep '^eco:' $(LOGS)/7_eco.log
-$(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/8_eco.def $(FLOW_DIR)/8_eco.v &: $(call hashes,flow/eco.tcl flow/reroute.tcl $(FLOW_DIR)/7_eco.odb $(ECO_LIST_2) $(CELLS_DIR)/approved.txt) $(STAGE_INPUTS) $(SDC_INPUTS) | $(LOGS)
-	ECO_FROM=7_eco ECO_TO=8_eco ECO_LIST=$(ECO_LIST_2) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/8_eco.log
-	grep '^eco:' $(LOGS)/8_eco.log
-$(FLOW_DIR)/9_eco.odb $(FLOW_DIR)/9_eco.def $(FLOW_DIR)/9_eco.v &: $(call hashes,flow/eco.tcl flow/reroute.tcl $(FLOW_DIR)/8_eco.odb $(ECO_LIST_3) $(CELLS_DIR)/approved.txt) $(STAGE_INPUTS) $(SDC_INPUTS) | $(LOGS)
-	ECO_FROM=8_eco ECO_TO=9_eco ECO_LIST=$(ECO_LIST_3) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS_3) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/9_eco.log
-	grep '^eco:' $(LOGS)/9_eco.log
-$(FLOW_DIR)/10_eco.odb $(FLOW_DIR)/10_eco.def $(FLOW_DIR)/10_eco.v &: $(call hashes,flow/eco.tcl flow/reroute.tcl $(FLOW_DIR)/9_eco.odb $(ECO_LIST_4) $(CELLS_DIR)/approved.txt) $(STAGE_INPUTS) $(SDC_INPUTS) | $(LOGS)
-	ECO_FROM=9_eco ECO_TO=10_eco ECO_LIST=$(ECO_LIST_4) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS_4) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/10_eco.log
-	grep '^eco:' $(LOGS)/10_eco.log
-$(FLOW_DIR)/11_eco.odb $(FLOW_DIR)/11_eco.def $(FLOW_DIR)/11_eco.v &: $(call hashes,flow/eco.tcl flow/reroute.tcl $(FLOW_DIR)/10_eco.odb $(ECO_LIST_5) $(CELLS_DIR)/approved.txt) $(STAGE_INPUTS) $(SDC_INPUTS) | $(LOGS)
-	ECO_FROM=10_eco ECO_TO=11_eco ECO_LIST=$(ECO_LIST_5) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS_5) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/11_eco.log
-	grep '^eco:' $(LOGS)/11_eco.log
-$(FLOW_DIR)/12_eco.odb $(FLOW_DIR)/12_eco.def $(FLOW_DIR)/12_eco.v &: $(call hashes,flow/eco.tcl flow/reroute.tcl $(FLOW_DIR)/11_eco.odb $(ECO_LIST_6) $(CELLS_DIR)/approved.txt) $(STAGE_INPUTS) $(SDC_INPUTS) | $(LOGS)
-	ECO_FROM=11_eco ECO_TO=12_eco ECO_LIST=$(ECO_LIST_6) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS_6) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/12_eco.log
-	grep '^eco:' $(LOGS)/12_eco.log
+# One rule a pass: the stage that it writes, the stage that it starts from, its list, its antenna rounds.
+define eco_pass
+$$(FLOW_DIR)/$(1).odb $$(FLOW_DIR)/$(1).def $$(FLOW_DIR)/$(1).v &: $$(call hashes,flow/eco.tcl flow/reroute.tcl $$(FLOW_DIR)/$(2).odb $(3) $$(CELLS_DIR)/approved.txt) $$(STAGE_INPUTS) $$(SDC_INPUTS) | $$(LOGS)
+	ECO_FROM=$(2) ECO_TO=$(1) ECO_LIST=$(3) ECO_ANTENNA_ROUNDS=$(4) $$(OPENROAD) flow/eco.tcl 2>&1 | tee $$(LOGS)/$(1).log
+	grep '^eco:' $$(LOGS)/$(1).log
+endef
+$(eval $(call eco_pass,7_eco,6_final,$(ECO_LIST),0))
+$(eval $(call eco_pass,8_eco,7_eco,$(ECO_LIST_2),0))
+$(eval $(call eco_pass,9_eco,8_eco,$(ECO_LIST_3),$(ECO_ANTENNA_ROUNDS_3)))
+$(eval $(call eco_pass,10_eco,9_eco,$(ECO_LIST_4),$(ECO_ANTENNA_ROUNDS_4)))
+$(eval $(call eco_pass,11_eco,10_eco,$(ECO_LIST_5),$(ECO_ANTENNA_ROUNDS_5)))
+$(eval $(call eco_pass,12_eco,11_eco,$(ECO_LIST_6),$(ECO_ANTENNA_ROUNDS_6)))
 
 # Hand-off views, each timing model in a session of its own
 HANDOFF_DIR ?= build/handoff
