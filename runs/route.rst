@@ -521,3 +521,160 @@ mode), hold +0.052 ns at ff. The slack row is removed from signoff/pending. The 
 
 Layout picture of the fourth pass's database: final_1e09f12.png (scripts/layout_image.tcl, from make signoff).
 The hand-off views were written from 10_eco.odb by flow/handoff.tcl, one corner a session, as make handoff runs it.
+
+Fifth ECO pass (11_eco, eco/fixes_5.txt)
+----------------------------------------
+
+The fourth pass's sign-off run left 39 slew pins and 2 capacitance pins at ss and one SRAM output at tt, all on
+nets that its antenna round had given diodes or, for the SRAM output, at 0.8% over its limit, where the flow's ss
+and ff views read it under. The extraction of 10_eco also shows 310 pins within 0.05 ns of the 1.5 ns slew limit:
+the flow's repairs leave nets right at the limit, and any diode then puts them over it. eco.tcl of commit 0d3709d
+adds a margin to the electrical repair ('repair electrical 0.03': a pin within 3% of its slew or capacitance limit
+counts as over), repairs each driver pin once a round (an SRAM's second and third outputs had waited a round each),
+and the stage takes up to two antenna rounds.
+
+First run (eco.tcl of 0d3709d, 8 threads). A dry run of the list (ECO_DRY=1) read setup +0.107 ns at ss and no pin
+over a limit after legalization. The routed result did not hold it::
+
+    eco: electrical round 1, 328 pins over a limit (margin 0.03), 41 drivers resized, 12 nets buffered
+    eco: 59 instances new, resized or moved, 152 nets to route again
+    eco: antenna round 1, 8 nets with antenna violations, 655 decaps removed beside 137 gate pins
+    eco: antenna round 2, 1 nets with antenna violations, 0 decaps removed beside 24 gate pins
+    eco: after, extracted, ss setup WNS -0.183 ns TNS -2.420 ns, hold WNS 0.208 ns TNS 0.000 ns
+    eco: 0 routing violations, 0 nets with antenna violations
+
+and 65 slew pins (worst _082126_/C1 3.12 ns) and 6 capacitance pins in the ECO's report. Diagnosis: comparing the
+components of 10_eco.def and 11_eco.def, legalization, with every unchanged cell locked, had moved eight upsized
+cells 77 to 297 um (_082126_ a221oi_4 297.4 um, place17238 buf_16 285.5 um, place18514 buf_16 156.8 um, ...),
+since no gap near them was wide enough. The dry run judged their nets on the extraction, where they kept their old
+short routes; routed, they grew by up to 0.09 pF (total capacitance of each net in 10_eco_ss.spef and 11_eco_ss.spef:
+_001865_ from 0.003 to 0.084 pF, u_arbiter.g_entry[0].r_window[21] from 0.006 to 0.093 pF).
+
+Fix (eco.tcl of 12a0dbf): a grown cell that legalization moves more than 15 um goes back to its place, the cells
+within 10 um of it (then 30, then 90) are freed to shift, and legalization runs again; a cell still far stops the
+pass. Second run, from 10_eco again, 12 threads::
+
+    eco: before, extracted, ss setup WNS 0.107 ns TNS 0.000 ns, hold WNS 0.209 ns TNS 0.000 ns
+    eco: net net24373, driver at its largest size, split into 6 parts
+    eco: electrical round 1, 328 pins over a limit (margin 0.03), 41 drivers resized, 12 nets buffered
+    eco: electrical round 2, 2 pins over a limit (margin 0.03), 1 drivers resized, 0 nets buffered
+    eco: electrical round 3, 0 pins over a limit (margin 0.03), 0 drivers resized, 0 nets buffered
+    eco: sizing pass 1, extracted, ss setup WNS 0.107 ns TNS 0.000 ns, hold WNS 0.209 ns TNS 0.000 ns
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+    eco: place17238 (sky130_fd_sc_hd__buf_16) moved 285.5 um in legalization
+    eco: _082126_ (sky130_fd_sc_hd__a221oi_4) moved 297.4 um in legalization
+    ...                                       (six more, 77.2 to 156.8 um)
+    eco: 8 cells moved more than 15 um; back to their places, with 475 cells within 10 um of them free to move
+    eco: 138 instances new, resized or moved, 250 nets to route again
+    [INFO DRT-0199]   Number of violations = 3462.
+    ...                                      635, 566, 59, 16, 12, 12
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 7 net violations.
+    [INFO GRT-0015] Inserted 46 diodes.
+    ...                                      (route: 1974 down to 0 violations in 14 iterations)
+    [INFO ANT-0002] Found 1 net violations.
+    [INFO GRT-0015] Inserted 16 diodes.
+    ...                                      (route: 534, 102, 72, 0)
+    [INFO ANT-0002] Found 0 net violations.
+    eco: after, extracted, ss setup WNS 0.063 ns TNS 0.000 ns, hold WNS 0.208 ns TNS 0.000 ns
+    eco: after, extracted, ff setup WNS 3.810 ns TNS 0.000 ns, hold WNS 0.050 ns TNS 0.000 ns
+    eco: 0 routing violations, 0 nets with antenna violations
+
+All eight cells went back within the first retry; the largest move of any cell between 10_eco and 11_eco is now
+15.1 um (104 cells moved, none over 20 um). The pass took 79 minutes at 12 threads. Setup lost 0.044 ns from
+the pre-route reading (+0.107 to +0.063 ns), against 0.003 ns in the fourth pass, which moved no cell far; the
+freed neighbours' nets were judged on their old routes as well. Still in the ECO's report after the route: 77 slew
+pins at ss on four nets. Two, net24391 and net24394, each run from a clkbuf_2 hold buffer of an earlier pass
+(hold24464, hold24467, at the west edge) to one scan data pin (SCD) of a u_realign flip-flop 600 um away, and now
+carry 34 and 37 diodes (22 each after the fourth pass): worst 1.61 ns, and hold24467/X at 0.20 pF against 0.18.
+Two are SRAM input nets with 28 and 15 diodes: net18578 to addr0[2] of u_intake.u_conn_store_0 and
+u_intake.u_task_store_4 (1.84 ns), and net17595 to u_intake.u_conn_store_0's csb0 (1.51 ns). The electrical
+repair ran before these nets were rerouted and given diodes; none was within 3% of a limit before the pass.
+
+Whole sign-off run of the fifth pass's GDS (``make signoff SIGNOFF_ARGS=--record`` in a worktree of 12a0dbf, 8
+threads; runs/signoff.csv)::
+
+    FAIL  antenna      1 of 2 items passed, 482 s
+            fail pending/*: nothing fails under the pending row napoli_wde:antenna: remove the row
+    OPEN  electrical   15 of 19 items passed, 1264 s
+            fail slew/func/ss_100C_1v60: 77 pins over; worst u_intake.u_conn_store_0.u_macro/addr0[2] 1.837 ns (at most 1.5), ANTENNA_17300/DIODE 1.609 ns (at most 1.5)
+            fail capacitance/func/ss_100C_1v60: 2 pins over; worst hold24467/X 195.8 fF (at most 181.3), hold24464/X 182.9 fF (at most 181.3)
+            (the same two in shift mode; tt and ff pass)
+    PASS  slack        45 of 45 items passed, 1268 s
+    PASS  lvs          11 of 11 items passed, 2581 s
+    PASS  drc          3 of 3 items passed, 4859 s
+    SIGNOFF FAIL napoli_wde (not signed off): 27 passed; failed: antenna; open: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup is met in both modes at every corner: +0.059 ns at ss in func mode (setup.rpt of the run; +7.72 ns in shift
+mode), hold +0.052 ns at ff. Antenna passes (it failed only on its pending row, which is removed). The run's
+figures are in signoff.csv (cell area 1,034,990 um2, power 135.7 mW). Electrical fails at ss only, on the
+four nets named above (77 slew pins, worst u_intake.u_conn_store_0.u_macro/addr0[2] 1.837 ns, then hold24467's
+net at 1.609 ns; hold24467/X 195.8 fF and hold24464/X 182.9 fF against 181.3). Layout picture of the fifth pass's
+database: final_12a0dbf.png (scripts/layout_image.tcl, from make signoff); the hand-off views were written from
+11_eco.odb by make handoff.
+
+Clean rebuild, started in a fresh clone with the scripts of 0d3709d (those of synthesis to global route are
+unchanged since before the fourth pass), NUM_THREADS=6, ``make eco``. It was stopped in the detailed route of
+5_2_droute, in its first iteration, to free memory for the sixth pass. Up to there it repeats the recorded build
+exactly: 1_synth.v, 3_place.odb, 4_cts.odb and 5_1_grt.odb have the same MD5 sums as those of the build folder that
+the ECO passes started from, and the global route's summary line is the same::
+
+    global route: overflow 0, setup WNS -0.026 ns TNS -0.035 ns at ss, hold WNS 0.041 ns TNS 0.000 ns
+
+Detailed route onward, and the six ECO passes with the committed eco.tcl, have not been rebuilt.
+
+Sixth ECO pass (12_eco, eco/fixes_6.txt)
+----------------------------------------
+
+The list repeats the fifth pass's repairs on its extraction, with the electrical repair once more after the hold
+repair, so that a net that the hold repair gives a buffer is judged too. eco.tcl of 12a0dbf (the committed one),
+from 11_eco, 10 threads::
+
+    eco: before, extracted, ss setup WNS 0.063 ns TNS 0.000 ns, hold WNS 0.208 ns TNS 0.000 ns
+    eco: place18578 from sky130_fd_sc_hd__buf_6 to sky130_fd_sc_hd__buf_16 for net18578
+    eco: hold24467 from sky130_fd_sc_hd__clkbuf_2 to sky130_fd_sc_hd__clkbuf_16 for net24394
+    eco: place17595 from sky130_fd_sc_hd__buf_4 to sky130_fd_sc_hd__buf_16 for net17595
+    eco: hold24464 from sky130_fd_sc_hd__clkbuf_2 to sky130_fd_sc_hd__clkbuf_16 for net24391
+    eco: _128651_ from sky130_fd_sc_hd__nor2_1 to sky130_fd_sc_hd__nor2_4 for _055356_
+    eco: electrical round 1, 79 pins over a limit (margin 0.03), 5 drivers resized, 0 nets buffered
+    eco: electrical round 2, 0 pins over a limit (margin 0.03), 0 drivers resized, 0 nets buffered
+    [INFO RSZ-0051] Resized 1 instances: 1 up, 0 up match, 0 down, 0 VT
+    eco: sizing pass 1, extracted, ss setup WNS 0.114 ns TNS 0.000 ns, hold WNS 0.208 ns TNS 0.000 ns
+    [INFO RSZ-0033] No hold violations found.
+    eco: electrical round 1, 0 pins over a limit (margin 0.03), 0 drivers resized, 0 nets buffered
+    eco: place18578 (sky130_fd_sc_hd__buf_16) moved 20.7 um in legalization
+    eco: 1 cells moved more than 15 um; back to their places, with 21 cells within 10 um of them free to move
+    eco: 12 instances new, resized or moved, 23 nets to route again
+    [INFO DRT-0199]   Number of violations = 310.
+    ...                                      54, 50
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+    eco: after, extracted, ss setup WNS 0.114 ns TNS 0.000 ns, hold WNS 0.208 ns TNS 0.000 ns
+    eco: after, extracted, ff setup WNS 3.789 ns TNS 0.000 ns, hold WNS 0.050 ns TNS 0.000 ns
+    eco: 0 routing violations, 0 nets with antenna violations
+
+place18578 drives addr0[2] of both u_intake.u_conn_store_0 and u_intake.u_task_store_4 (28 diodes on the net),
+place17595 u_intake.u_conn_store_0's csb0 (15 diodes), and _128651_ one gate pin within the margin. The pass took 31 minutes; it needed no antenna round, and the ECO's report after
+the route lists no pin over a slew or capacitance limit (SRAM pins included). A first start of this pass was
+killed by the kernel for lack of memory while the clean rebuild's detailed route and the fifth pass's sign-off run
+shared the machine; it wrote nothing.
+
+Sign-off of the sixth pass's GDS, every check but drc (``signoff run signoff/napoli_wde.toml -j 8 --only ...`` in
+a worktree of f78ccb7, out of the build folder; not recorded in signoff.csv)::
+
+    signoff 1.6d: napoli_wde (block, sky130hd); logs in /var/cache/napoli_wde/so_12eco
+    FAIL  antenna      1 of 2 items passed, 347 s
+            fail pending/*: nothing fails under the pending row napoli_wde:antenna: remove the row
+    FAIL  electrical   19 of 20 items passed, 808 s
+            fail pending/*: nothing fails under the pending row napoli_wde:electrical: remove the row
+    PASS  slack        45 of 45 items passed, 814 s
+    PASS  routing      6 of 6 items passed, 2445 s
+    PASS  lvs          11 of 11 items passed, 2528 s
+    SIGNOFF FAIL napoli_wde (not signed off): 26 passed; failed: antenna, electrical; not run: frozen, drc, rebuilt, levels, faults, record
+
+The worktree of f78ccb7 still held the pending rows of antenna and electrical; both checks pass but for them, and
+both rows are removed. Setup +0.114 ns at ss in func mode (+7.72 ns in shift mode), hold +0.052 ns at ff (setup.rpt
+and hold.rpt of the run). drc was left out, since it takes about 80 minutes alone; a whole run with a verdict and
+--record is still to be made. The project's own checks on 12_eco, run by hand beside it (the same commands as make
+signoff): approved cells in every netlist and the database, hold buffers 1.32% (2,713 buffers, 13,623 um2), scan
+shift through all eight chains in 12,696 cycles, two seeds.
