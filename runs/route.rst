@@ -543,7 +543,7 @@ over a limit after legalization. The routed result did not hold it::
     eco: after, extracted, ss setup WNS -0.183 ns TNS -2.420 ns, hold WNS 0.208 ns TNS 0.000 ns
     eco: 0 routing violations, 0 nets with antenna violations
 
-and 65 slew pins (worst _082126_/C1 3.12 ns) and 6 capacitance pins in the ECO's report. Diagnosis: comparing the
+and 59 slew pins (worst _082126_/C1 3.12 ns) and 6 capacitance pins in the ECO's report. Diagnosis: comparing the
 components of 10_eco.def and 11_eco.def, legalization, with every unchanged cell locked, had moved eight upsized
 cells 77 to 297 um (_082126_ a221oi_4 297.4 um, place17238 buf_16 285.5 um, place18514 buf_16 156.8 um, ...),
 since no gap near them was wide enough. The dry run judged their nets on the extraction, where they kept their old
