@@ -207,13 +207,13 @@ uncertainty; placed figures use estimated wires and ideal clocks. A dash means t
      - 0 router violations; 0 antenna nets; sign-off DRC and LVS pass; electrical open (77 slew pins)
      - 1,034,990 (sign-off)
      - route.rst, signoff.csv
-   * - sixth ECO pass (drivers of the fifth pass's four slow nets) and sign-off run without drc (scripts of f78ccb7)
+   * - sixth ECO pass (drivers of the fifth pass's four slow nets) and whole sign-off run (scripts of f78ccb7, run from dda735b)
      - df32996
-     - GDS, sign-off without drc
-     - +0.114 (sign-off, ss); +0.114 in the flow
+     - GDS, sign-off
+     - +0.113 (sign-off, ss); +0.114 in the flow
      - 0 (sign-off, ss)
      - +0.052 (sign-off)
      - -
-     - 0 router violations; 0 antenna nets; sign-off LVS passes, electrical passes, DRC not run
-     - 1,035,078 (scripts/check_hold_buffers.tcl)
-     - route.rst
+     - 0 router violations; 0 antenna nets; SIGNOFF PASS, 29 checks, DRC and LVS among them
+     - 1,035,080 (sign-off)
+     - route.rst, signoff.csv
