@@ -17,9 +17,9 @@ The whole `signoff` run of the sixth ECO pass's database (12_eco, flow of f78ccb
 at ss and hold +0.052 ns at ff in both modes, and every own check of `make signoff` passes. The block is still
 **not signed off**, because that build folder was not made by `make signoff` from a clean checkout. Its stages were
 built by successive versions of the scripts and at several thread counts, and each change was marked current by
-hand. A clean rebuild with the committed scripts has repeated every database up to global route byte for byte, but
-its detailed route and six ECO passes have not been finished, so their figures and a verdict on them do not exist
-yet. signoff/pending lists only the cell count against the plan. Figures below come from the RTL of commit df32996
+hand. A clean rebuild with the committed scripts repeats every database up to the final one (6_final) byte for
+byte and has finished the first of the six ECO passes; the other five, and a verdict on them, do not exist yet.
+signoff/pending lists only the cell count against the plan. Figures below come from the RTL of commit df32996
 (placement run 4 in runs/placement.rst) unless a row names another run.
 
 Closed:
@@ -58,18 +58,17 @@ Open:
   came to 67,930 but missed placed setup by 6.8 ns (runs/trial_synthesis.rst)
 - every detailed route on the routed database stopped at one reset pin without an access point (DRT-1231) until
   the ECO list named that pin; a retry in the same session stalls (runs/route.rst)
-- the stages were not all built by the committed scripts. The databases up to 7_eco were built by the scripts of
-  fc7fd40 (later commits changed only detailed route's DRC report name and comments there), 8_eco by eco.tcl of
-  a8d0a3b, 9_eco by eco.tcl of c1ef56c, 10_eco by eco.tcl of 4ad1339, and 11_eco and 12_eco by eco.tcl of 12a0dbf,
-  which is the committed one, at 12 and 10 threads (make's default is 8). Route run 2's detailed route
-  (5_2_droute.odb) ran at 7 threads. Each change to eco.tcl was marked current
-  by hand in the build folder rather than rerunning the passes before it (about an hour each). The committed eco.tcl behaves
-  differently on the earlier lists: it snaps new and resized cells to the nearest row foot, reads the extraction
-  again after every repair, keeps legalization moves within 15 um, and has new list kinds. So `make signoff` from
-  a clean checkout reruns all six passes with it, and their figures will differ from the recorded ones. A clean
-  rebuild repeated synthesis, placement, the clock tree and global route exactly (the same databases, byte for
-  byte); a second clean rebuild with the scripts of dda735b and make's 8 threads has started from there and has not
-  yet finished detailed route (runs/route.rst)
+- the stages that sign-off passed were not all built by the committed scripts. The databases up to 7_eco were
+  built by the scripts of fc7fd40, 8_eco by eco.tcl of a8d0a3b, 9_eco by eco.tcl of c1ef56c, 10_eco by eco.tcl of
+  4ad1339, and 11_eco and 12_eco by eco.tcl of 12a0dbf at 12 and 10 threads (make's default is 8; the committed
+  eco.tcl of ef5c101 differs only after a third legalization retry, which neither pass reached). Each change to
+  eco.tcl was marked current by hand in the build folder rather than rerunning the passes before it. A clean
+  rebuild with the committed scripts repeats every stage up to 6_final byte for byte (detailed route at 8 threads
+  gives the database that route run 2 gave at 7). Its ECO passes differ, since the committed eco.tcl snaps new
+  cells to rows, reads the extraction again after every repair and holds legalization moves: its first pass
+  (7_eco, identical at 7 and 8 threads) reads -0.627 ns at ss after its route, where the recorded one read
+  -0.813 ns, and took 1 hour 40 minutes of detailed routing. Passes 8_eco to 12_eco of the rebuild have not run
+  to their end, so `make signoff` from a clean checkout has no verdict yet (runs/route.rst)
 - the SDC sets no clock-path transition limit (set_max_transition applies to the design only), so the clock slew
   measurement at every tree pin that such a limit calls for does not apply; sign-off's own clock-pin slew limit
   (150 ps at tt) passes
