@@ -22,6 +22,11 @@ sdc = ["constraints/napoli_wde.sdc"]
 name = "shift"
 sdc = ["constraints/napoli_wde.sdc"]
 
+# DRC runs the kit's density deck too. It bounds each metal's density from above over the whole die and has
+# no minimum, so the block takes no metal fill for it.
+[decks]
+density = true
+
 # kit memories
 # The flow's run-time LEF copies give every SRAM input a gate area, which the kit's LEFs lack, so
 # that antenna checks see the gates behind those pins.

@@ -41,6 +41,9 @@ Closed:
   netlists and the sixth pass's database, floorplan, hold buffers 1.32% of the standard-cell area, scan shift
   through all eight chains on its netlist (12,696 cycles of 40 ns, two seeds), and four-state reset on the RTL and
   the synthesized netlist
+- metal density: the kit's density deck, which bounds each metal from above over the whole die and has no minimum,
+  passes on the sixth ECO pass's GDS (drc check alone with density on, recorded build folder; cleared area 0.766 on
+  met1 and 0.877 to 0.892 on met2 to met5, runs/route.rst); signoff/napoli_wde.toml now turns density on
 - hand-off views from the sixth ECO pass's database (`make handoff`, flow/handoff.tcl): netlist, abstract LEF,
   SDC, SPEF, GDS, and one timing model for each of ss, tt and ff, each written in a session with only that corner
   loaded
@@ -48,8 +51,9 @@ Closed:
 Open:
 - `make signoff` from a clean checkout has not been run to its end, so the block is not signed off (see the
   stages below and Status)
-- sign-off's DRC does not check metal density (its note in the run), and no metal fill is inserted; the SRAMs are
-  black boxes to DRC and LVS
+- the SRAMs are black boxes to DRC and LVS (the kit's macros; their pins, spacing and shorts to their metal are
+  checked). The recorded whole run left metal density out; the kit's density deck, run alone on the same GDS,
+  passes (see Closed), but no whole run has included it yet. No metal fill is inserted
 - the ECO does not compare rerouted nets' lengths with their estimates or earlier routes. Since 12a0dbf it stops
   cells from moving more than 15 um in legalization (the fifth pass's first run moved eight upsized cells up to
   297 um and read -0.183 ns after its route), but the dry run and the repairs still judge moved cells' nets on
