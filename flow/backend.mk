@@ -5,8 +5,6 @@
 # The sixth ECO pass's database and GDS are the ones that sign-off reads (signoff/napoli_wde.toml,
 # [files]).
 SIGNOFF_STAGE := 12_eco
-# every ECO pass, each of whose netlists the approved-cell check reads
-ECO_STAGES := 7_eco 8_eco 9_eco 10_eco 11_eco 12_eco
 
 # Detailed routing starts only when global routing leaves timing at least this close. The antenna
 # diodes load the long nets (0.3 ns of setup on the frozen netlist), so route.tcl repairs once more
@@ -96,30 +94,38 @@ $(FLOW_DIR)/%.gds: $(FLOW_DIR)/%.def $(FLOW_DIR)/klayout.lyt $(KIT_GDS) | $(LOGS
 ECO_LIST ?= eco/fixes.txt
 ECO_LIST_2 ?= eco/fixes_2.txt
 ECO_LIST_3 ?= eco/fixes_3.txt
-# The third pass ends with a round of antenna repair and detailed route (40 nets broke a rule
-# after the second pass).
-ECO_ANTENNA_ROUNDS_3 ?= 1
 ECO_LIST_4 ?= eco/fixes_4.txt
-ECO_ANTENNA_ROUNDS_4 ?= 1
-# The fifth pass may take a second antenna round (one net kept a ratio of 404.64 after the fourth
-# pass's single round); the second runs only if the first leaves a net over a ratio.
 ECO_LIST_5 ?= eco/fixes_5.txt
-ECO_ANTENNA_ROUNDS_5 ?= 2
 ECO_LIST_6 ?= eco/fixes_6.txt
-ECO_ANTENNA_ROUNDS_6 ?= 2
 eco: $(FLOW_DIR)/$(SIGNOFF_STAGE).gds
-# One rule a pass: the stage that it writes, the stage that it starts from, its list, its antenna rounds.
+# One rule a stage: the stage that it writes, the stage that it starts from, its list, its antenna rounds.
 define eco_pass
 $$(FLOW_DIR)/$(1).odb $$(FLOW_DIR)/$(1).def $$(FLOW_DIR)/$(1).v &: $$(call hashes,flow/eco.tcl flow/reroute.tcl $$(FLOW_DIR)/$(2).odb $(3) $$(CELLS_DIR)/approved.txt) $$(STAGE_INPUTS) $$(SDC_INPUTS) | $$(LOGS)
 	ECO_FROM=$(2) ECO_TO=$(1) ECO_LIST=$(3) ECO_ANTENNA_ROUNDS=$(4) $$(OPENROAD) flow/eco.tcl 2>&1 | tee $$(LOGS)/$(1).log
 	grep '^eco:' $$(LOGS)/$(1).log
 endef
-$(eval $(call eco_pass,7_eco,6_final,$(ECO_LIST),0))
-$(eval $(call eco_pass,8_eco,7_eco,$(ECO_LIST_2),0))
-$(eval $(call eco_pass,9_eco,8_eco,$(ECO_LIST_3),$(ECO_ANTENNA_ROUNDS_3)))
-$(eval $(call eco_pass,10_eco,9_eco,$(ECO_LIST_4),$(ECO_ANTENNA_ROUNDS_4)))
-$(eval $(call eco_pass,11_eco,10_eco,$(ECO_LIST_5),$(ECO_ANTENNA_ROUNDS_5)))
-$(eval $(call eco_pass,12_eco,11_eco,$(ECO_LIST_6),$(ECO_ANTENNA_ROUNDS_6)))
+# From the third pass on, a pass is two or three stages: its edits and their route (N_eco_route),
+# then its antenna rounds, one a stage, from eco/antenna.txt (no fixes), the last of which writes
+# N_eco. Each detailed route of a pass over the arbiter's crowded routing took one to three hours
+# in a clean rebuild, so a pass with its antenna round in one stage ran past six hours; split, a
+# restart loses at most one route. The third and fourth passes end with one antenna round (40 nets
+# broke a rule after the second pass), the fifth and sixth with up to two (one net kept a ratio of
+# 404.64 after the fourth pass's single round); a second round places diodes only if the first
+# leaves a net over a ratio. Each antenna stage also reroutes nothing once on loading (28 minutes at
+# 6 threads: the router's pass over the whole die, pin access and the extraction).
+ANTENNA_LIST := eco/antenna.txt
+# Each stage as FROM>TO>LIST>ANTENNA_ROUNDS, in order.
+ECO_CHAIN := \
+	6_final>7_eco>$(ECO_LIST)>0 \
+	7_eco>8_eco>$(ECO_LIST_2)>0 \
+	8_eco>9_eco_route>$(ECO_LIST_3)>0 9_eco_route>9_eco>$(ANTENNA_LIST)>1 \
+	9_eco>10_eco_route>$(ECO_LIST_4)>0 10_eco_route>10_eco>$(ANTENNA_LIST)>1 \
+	10_eco>11_eco_route>$(ECO_LIST_5)>0 11_eco_route>11_eco_ant>$(ANTENNA_LIST)>1 11_eco_ant>11_eco>$(ANTENNA_LIST)>1 \
+	11_eco>12_eco_route>$(ECO_LIST_6)>0 12_eco_route>12_eco_ant>$(ANTENNA_LIST)>1 12_eco_ant>12_eco>$(ANTENNA_LIST)>1
+eco_field = $(word $(1),$(subst >, ,$(2)))
+$(foreach link,$(ECO_CHAIN),$(eval $(call eco_pass,$(call eco_field,2,$(link)),$(call eco_field,1,$(link)),$(call eco_field,3,$(link)),$(call eco_field,4,$(link)))))
+# every ECO stage, each of whose netlists the approved-cell check reads
+ECO_STAGES := $(foreach link,$(ECO_CHAIN),$(call eco_field,2,$(link)))
 
 # Hand-off views, each timing model in a session of its own
 HANDOFF_DIR ?= build/handoff

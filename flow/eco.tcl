@@ -510,9 +510,11 @@ for {set attempt 1} {1} {incr attempt} {
 # extraction still read as short, came out up to 0.09 pF longer (setup -0.183 ns and 65 slew pins
 # after the route). A cell that lands more than FAR um from where it stood goes back, the cells
 # within REACH um of it are freed as well, so that they can shift to make room, and legalization
-# runs again, with three times the reach each time, up to three times. After that a cell within
-# three times FAR stays where legalization put it, and one still farther is an error. The first
-# pass's hold buffers, packed among dense logic, ended 16 to 21 um from their spots this way.
+# runs again. After that first retry a cell within three times FAR stays where legalization put it,
+# and only a farther one goes back again, with three times the reach each time, up to three times;
+# one still farther is an error. In a clean rebuild, the first pass's hold buffers, packed among
+# dense logic, stood 16 to 36 um from their spots after the first retry, and two more retries
+# (5,166 cells free within 90 um) brought them to 16 to 21 um but doubled the nets to route.
 set far_um 15
 proc far_cells {grown spots limit} {
     set far {}
@@ -525,17 +527,12 @@ proc far_cells {grown spots limit} {
     return $far
 }
 set reach 10
+set limit $far_um
 for {set attempt 1} {1} {incr attempt} {
-    set far [far_cells $grown $spots $far_um]
+    set far [far_cells $grown $spots $limit]
     if {![llength $far]} break
     foreach {inst moved} $far { puts "eco: [$inst getName] ([[$inst getMaster] getName]) moved [format %.1f $moved] um in legalization" }
-    if {$attempt > 3} {
-        set beyond 0
-        foreach {inst moved} $far { if {$moved > 3 * $far_um} { incr beyond } }
-        if {$beyond} { error "eco: $beyond cells still more than [expr {3 * $far_um}] um from their places after legalization" }
-        puts "eco: [expr {[llength $far] / 2}] cells left where legalization put them, within [expr {3 * $far_um}] um of their places"
-        break
-    }
+    if {$attempt > 3} { error "eco: [expr {[llength $far] / 2}] cells still more than $limit um from their places after legalization" }
     set boxes {}
     foreach {inst moved} $far {
         $inst setLocation {*}[dict get $spots [$inst getName]]
@@ -556,11 +553,16 @@ for {set attempt 1} {1} {incr attempt} {
             }
         }
     }
-    puts "eco: [expr {[llength $far] / 2}] cells moved more than $far_um um; back to their places, with $freed cells within $reach um of them free to move"
+    puts "eco: [expr {[llength $far] / 2}] cells moved more than $limit um; back to their places, with $freed cells within $reach um of them free to move"
     set failed [catch { detailed_placement } message]
     foreach inst $locked { $inst setPlacementStatus PLACED }
     if {$failed} { error $message }
     set reach [expr {$reach * 3}]
+    set limit [expr {3 * $far_um}]
+}
+set near [far_cells $grown $spots $far_um]
+if {[llength $near]} {
+    puts "eco: [expr {[llength $near] / 2}] cells left where legalization put them, within [expr {3 * $far_um}] um of their places"
 }
 
 # A dry run (ECO_DRY=1) judges a list on the legalized edits and stops: nothing is routed or written.

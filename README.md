@@ -18,7 +18,8 @@ at ss and hold +0.052 ns at ff in both modes, and every own check of `make signo
 **not signed off**, because that build folder was not made by `make signoff` from a clean checkout. Its stages were
 built by successive versions of the scripts and at several thread counts, and each change was marked current by
 hand. A clean rebuild with the committed scripts repeats every database up to the final one (6_final) byte for
-byte and has finished the first of the six ECO passes; the other five, and a verdict on them, do not exist yet.
+byte. Its ECO passes, rebuilt with the committed eco.tcl, take one to three hours of detailed routing each, and
+have not reached the last pass, so a verdict on them does not exist yet.
 signoff/pending lists only the cell count against the plan. Figures below come from the RTL of commit df32996
 (placement run 4 in runs/placement.rst) unless a row names another run.
 
@@ -64,15 +65,20 @@ Open:
   the ECO list named that pin; a retry in the same session stalls (runs/route.rst)
 - the stages that sign-off passed were not all built by the committed scripts. The databases up to 7_eco were
   built by the scripts of fc7fd40, 8_eco by eco.tcl of a8d0a3b, 9_eco by eco.tcl of c1ef56c, 10_eco by eco.tcl of
-  4ad1339, and 11_eco and 12_eco by eco.tcl of 12a0dbf at 12 and 10 threads (make's default is 8; the committed
-  eco.tcl of ef5c101 differs only after a third legalization retry, which neither pass reached). Each change to
-  eco.tcl was marked current by hand in the build folder rather than rerunning the passes before it. A clean
-  rebuild with the committed scripts repeats every stage up to 6_final byte for byte (detailed route at 8 threads
-  gives the database that route run 2 gave at 7). Its ECO passes differ, since the committed eco.tcl snaps new
-  cells to rows, reads the extraction again after every repair and holds legalization moves: its first pass
-  (7_eco, identical at 7 and 8 threads) reads -0.627 ns at ss after its route, where the recorded one read
-  -0.813 ns, and took 1 hour 40 minutes of detailed routing. Passes 8_eco to 12_eco of the rebuild have not run
-  to their end, so `make signoff` from a clean checkout has no verdict yet (runs/route.rst)
+  4ad1339, and 11_eco and 12_eco by eco.tcl of 12a0dbf at 12 and 10 threads, each with its antenna rounds in the
+  same stage. Each change to eco.tcl was marked current by hand in the build folder rather than rerunning the
+  passes before it. A clean rebuild with the committed scripts repeats every stage up to 6_final byte for byte
+  (detailed route at 8 threads gives the database that route run 2 gave at 7). Its ECO passes differ, since the
+  committed eco.tcl snaps new cells to rows, reads the extraction again after every repair and holds
+  legalization moves. With the eco.tcl of ef5c101 the rebuilt first pass read -0.627 ns at ss after its route
+  (recorded: -0.813 ns), the second -0.514 ns (recorded: -0.413 ns), and the third pass's route took three hours
+  for 258 nets, most of it in the arbiter's crowded window (runs/route.rst), after which its antenna round's
+  route would have run past six hours. The antenna rounds are now stages of their own, and the far-move guard
+  retries only cells beyond 45 um after its first retry; the rebuild was restarted at the first pass with both,
+  and no pass of it had finished when this was written. `make signoff` from a clean checkout has no verdict yet
+- every detailed route of an ECO pass over the arbiter's window tears up and repairs neighbouring routes that the
+  pass did not touch (3,070 of 5,091 markers after the third rebuilt pass's second router iteration), so a pass
+  costs one to three hours of routing; nothing in the placement has been changed for it
 - the SDC sets no clock-path transition limit (set_max_transition applies to the design only), so the clock slew
   measurement at every tree pin that such a limit calls for does not apply; sign-off's own clock-pin slew limit
   (150 ps at tt) passes
@@ -108,7 +114,7 @@ Open:
 | model/ | reference model (SystemVerilog) and the two Murphi protocol models |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | the block's Tcl flow: synthesis, floorplan, scan, power grid, placement, clock tree, routing, ECO, hand-off |
-| eco/ | fix lists of the six ECO passes on the routed database (fixes.txt to fixes_6.txt), which flow/eco.tcl reads |
+| eco/ | fix lists of the six ECO passes on the routed database (fixes.txt to fixes_6.txt) and of their antenna stages (antenna.txt), which flow/eco.tcl reads |
 | scripts/ | approved cell list, cell, floorplan, hold buffer and layout picture scripts |
 | signoff/ | sign-off configuration, locked limits and the list of open items |
 | doc/ | specification, ports and registers, integration notes, design review, protocol models |
