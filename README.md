@@ -74,8 +74,10 @@ Open:
   (recorded: -0.813 ns), the second -0.514 ns (recorded: -0.413 ns), and the third pass's route took three hours
   for 258 nets, most of it in the arbiter's crowded window (runs/route.rst), after which its antenna round's
   route would have run past six hours. The antenna rounds are now stages of their own, and the far-move guard
-  retries only cells beyond 45 um after its first retry; the rebuild was restarted at the first pass with both,
-  and no pass of it had finished when this was written. `make signoff` from a clean checkout has no verdict yet
+  retries only cells beyond 45 um after its first retry. The rebuild was restarted at the first pass with both:
+  the first pass now routes 970 nets in an hour and reads -0.386 ns at ss after its route, with 35 antenna nets
+  (58 before). The later passes have not run with these scripts, and `make signoff` from a clean checkout has no
+  verdict yet
 - every detailed route of an ECO pass over the arbiter's window tears up and repairs neighbouring routes that the
   pass did not touch (3,070 of 5,091 markers after the third rebuilt pass's second router iteration), so a pass
   costs one to three hours of routing; nothing in the placement has been changed for it
