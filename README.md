@@ -18,9 +18,10 @@ at ss and hold +0.052 ns at ff in both modes, and every own check of `make signo
 **not signed off**, because that build folder was not made by `make signoff` from a clean checkout. Its stages were
 built by successive versions of the scripts and at several thread counts, and each change was marked current by
 hand. A clean rebuild with the committed scripts repeats every database up to the final one (6_final) byte for
-byte. Its ECO passes, rebuilt with the committed scripts, take 45 minutes to 1 hour 10 minutes of detailed
-routing a stage and 1 to 1.7 hours a stage in all; the rebuild has finished the first three passes (four of the
-eleven ECO stages) and has not reached the last, so a verdict on it does not exist yet (runs/route.rst).
+byte. Its ECO passes, rebuilt with the committed scripts, take 13 to 70 minutes of detailed routing a stage and
+0.7 to 1.7 hours a stage in all; the rebuild has finished the first three passes and the fourth pass's route
+stage (five of the eleven ECO stages) and has not reached the last, so a verdict on it does not exist yet
+(runs/route.rst).
 signoff/pending lists only the cell count against the plan. Figures below come from the RTL of commit df32996
 (placement run 4 in runs/placement.rst) unless a row names another run.
 
@@ -79,11 +80,12 @@ Open:
   (scripts of b91ddc2, unchanged since): the first pass routes 970 nets in an hour and reads -0.386 ns at ss after
   its route, the second -0.380 ns, and the third meets setup after its route (+0.115 ns) and after its antenna
   stage (+0.117 ns, hold +0.050 ns), with 85 slew pins, 3 capacitance pins and 11 antenna nets left for the
-  fourth pass. The fourth to sixth passes (seven stages) have not run with these scripts, and `make signoff`
-  from a clean checkout has no verdict yet
+  fourth pass. The fourth pass's route stage keeps setup met (+0.110 ns) and leaves 18 slew pins, up to 1.53 ns
+  on nets with diodes, and 16 antenna nets. Its antenna stage and the fifth and sixth passes (six stages) have
+  not run to their end with these scripts, and `make signoff` from a clean checkout has no verdict yet
 - every detailed route of an ECO pass over the arbiter's window tears up and repairs neighbouring routes that the
   pass did not touch (3,070 of 5,091 markers after the earlier rebuild's third pass's second router iteration),
-  so each route stage costs 45 to 70 minutes with the committed scripts (three hours with the earlier far-move
+  so each route stage costs 13 to 70 minutes with the committed scripts (three hours with the earlier far-move
   guard), most of the late router iterations running on one thread; nothing in the placement has been changed
   for it
 - the SDC sets no clock-path transition limit (set_max_transition applies to the design only), so the clock slew
