@@ -18,10 +18,10 @@ at ss and hold +0.052 ns at ff in both modes, and every own check of `make signo
 **not signed off**, because that build folder was not made by `make signoff` from a clean checkout. Its stages were
 built by successive versions of the scripts and at several thread counts, and each change was marked current by
 hand. A clean rebuild with the committed scripts repeats every database up to the final one (6_final) byte for
-byte. Its ECO passes, rebuilt with the committed scripts, take 13 to 70 minutes of detailed routing a stage and
-0.7 to 1.7 hours a stage in all; the rebuild has finished the first three passes and the fourth pass's route
-stage (five of the eleven ECO stages) and has not reached the last, so a verdict on it does not exist yet
-(runs/route.rst).
+byte. Its ECO passes, rebuilt with the committed scripts, take 13 minutes to 3 hours of detailed routing a stage
+and 0.7 to 3.5 hours a stage in all (the longest, the fifth pass's route stage, 3 hours 29 minutes); the
+rebuild has finished the first four passes and the fifth pass's route stage (seven of the eleven ECO stages)
+and has not reached the last, so a verdict on it does not exist yet (runs/route.rst).
 signoff/pending lists only the cell count against the plan. Figures below come from the RTL of commit df32996
 (placement run 4 in runs/placement.rst) unless a row names another run.
 
@@ -81,13 +81,17 @@ Open:
   its route, the second -0.380 ns, and the third meets setup after its route (+0.115 ns) and after its antenna
   stage (+0.117 ns, hold +0.050 ns), with 85 slew pins, 3 capacitance pins and 11 antenna nets left for the
   fourth pass. The fourth pass's route stage keeps setup met (+0.110 ns) and leaves 18 slew pins, up to 1.53 ns
-  on nets with diodes, and 16 antenna nets. Its antenna stage and the fifth and sixth passes (six stages) have
-  not run to their end with these scripts, and `make signoff` from a clean checkout has no verdict yet
+  on nets with diodes, and 16 antenna nets; its antenna stage inserts 121 diodes and ends at +0.106 ns, hold
+  +0.050 ns, 2 antenna nets and 64 slew pins (63 on nets that took diodes, at 1.52 ns, and one SRAM address pin at
+  1.58 ns against 1.50). The fifth pass's route stage repairs those pins with its 3% margin, routes 245 nets in
+  3 hours 4 minutes and ends at +0.115 ns, hold +0.050 ns, no slew or capacitance pin and 24 antenna nets. Its two
+  antenna stages and the sixth pass (four stages) have not run to their end with these scripts, and
+  `make signoff` from a clean checkout has no verdict yet
 - every detailed route of an ECO pass over the arbiter's window tears up and repairs neighbouring routes that the
   pass did not touch (3,070 of 5,091 markers after the earlier rebuild's third pass's second router iteration),
-  so each route stage costs 13 to 70 minutes with the committed scripts (three hours with the earlier far-move
-  guard), most of the late router iterations running on one thread; nothing in the placement has been changed
-  for it
+  so each route stage costs 13 minutes to 3 hours with the committed scripts (the fifth pass's 245 nets took
+  3 hours 4 minutes from 21,636 markers), most of the late router iterations running on one thread; nothing in
+  the placement has been changed for it
 - the SDC sets no clock-path transition limit (set_max_transition applies to the design only), so the clock slew
   measurement at every tree pin that such a limit calls for does not apply; sign-off's own clock-pin slew limit
   (150 ps at tt) passes
