@@ -2,9 +2,9 @@
 
 .PHONY: cts route final gds eco handoff check-hold check-hold-failing
 
-# The sixth ECO pass's database and GDS are the ones that sign-off reads (signoff/napoli_wde.toml,
-# [files]).
-SIGNOFF_STAGE := 12_eco
+# The sixth ECO pass's database and GDS, after its antenna stage, are the ones that sign-off reads
+# (signoff/napoli_wde.toml, [files]).
+SIGNOFF_STAGE := 12_eco_ant
 
 # Detailed routing starts only when global routing leaves timing at least this close. The antenna
 # diodes load the long nets (0.3 ns of setup on the frozen netlist), so route.tcl repairs once more
@@ -109,9 +109,10 @@ endef
 # N_eco. Each detailed route of a pass over the arbiter's crowded routing took one to three hours
 # in a clean rebuild, so a pass with its antenna round in one stage ran past six hours; split, a
 # restart loses at most one route. The third and fourth passes end with one antenna round (40 nets
-# broke a rule after the second pass), the fifth and sixth with up to two (one net kept a ratio of
-# 404.64 after the fourth pass's single round); a second round places diodes only if the first
-# leaves a net over a ratio. Each antenna stage also reroutes nothing once on loading (28 minutes at
+# broke a rule after the second pass), the fifth with two (one net kept a ratio of 404.64 after the
+# fourth pass's single round). The sixth pass ends with one: its route stage left one net over a
+# ratio and its antenna stage none, with no slew, capacitance, setup or hold miss, so a second
+# round would place nothing. Each antenna stage also reroutes nothing once on loading (28 minutes at
 # 6 threads: the router's pass over the whole die, pin access and the extraction).
 ANTENNA_LIST := eco/antenna.txt
 # Each stage as FROM>TO>LIST>ANTENNA_ROUNDS, in order.
@@ -121,7 +122,7 @@ ECO_CHAIN := \
 	8_eco>9_eco_route>$(ECO_LIST_3)>0 9_eco_route>9_eco>$(ANTENNA_LIST)>1 \
 	9_eco>10_eco_route>$(ECO_LIST_4)>0 10_eco_route>10_eco>$(ANTENNA_LIST)>1 \
 	10_eco>11_eco_route>$(ECO_LIST_5)>0 11_eco_route>11_eco_ant>$(ANTENNA_LIST)>1 11_eco_ant>11_eco>$(ANTENNA_LIST)>1 \
-	11_eco>12_eco_route>$(ECO_LIST_6)>0 12_eco_route>12_eco_ant>$(ANTENNA_LIST)>1 12_eco_ant>12_eco>$(ANTENNA_LIST)>1
+	11_eco>12_eco_route>$(ECO_LIST_6)>0 12_eco_route>12_eco_ant>$(ANTENNA_LIST)>1
 eco_field = $(word $(1),$(subst >, ,$(2)))
 $(foreach link,$(ECO_CHAIN),$(eval $(call eco_pass,$(call eco_field,2,$(link)),$(call eco_field,1,$(link)),$(call eco_field,3,$(link)),$(call eco_field,4,$(link)))))
 # every ECO stage, each of whose netlists the approved-cell check reads

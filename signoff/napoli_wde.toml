@@ -3,10 +3,10 @@ include = "signoff/napoli_wde.limits.toml"
 design = "design.json"
 patience = 4
 
-# The stage whose database and GDS are judged: the ECO stage's, which the flow ends with.
-# -D stage=6_final judges the final database before the ECO.
+# The stage whose database and GDS are judged: the ECO stage that the flow ends with, the sixth
+# pass's antenna stage. -D stage=6_final judges the final database before the ECO.
 [vars]
-stage = "12_eco"
+stage = "12_eco_ant"
 
 [files]
 synth = "build/flow/1_synth.v"
