@@ -217,3 +217,13 @@ uncertainty; placed figures use estimated wires and ideal clocks. A dash means t
      - 0 router violations; 0 antenna nets; SIGNOFF PASS, 29 checks, DRC and LVS among them
      - 1,035,080 (sign-off)
      - route.rst, signoff.csv
+   * - clean rebuild of the ECO chain (scripts of b91ddc2, chain ending at the sixth pass's antenna stage) and make signoff (9727333)
+     - df32996
+     - GDS, sign-off
+     - +0.096 (sign-off); +0.107 in the flow, ss
+     - 0 (sign-off, ss)
+     - +0.051 (sign-off)
+     - -
+     - 0 router violations; 0 antenna nets; SIGNOFF PASS, 28 checks, DRC with density and LVS among them
+     - 1,035,460 (sign-off)
+     - route.rst, signoff.csv
