@@ -73,8 +73,9 @@ set_input_delay {*}$rx -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$rx -max $scan_budget [get_ports {scan_out[7]}]
 set_output_delay {*}$rx -min 0.0 [get_ports {scan_out[7]}]
 
-# The resets assert asynchronously and reach only the reset synchronizers, and through their
-# clear arcs every register of the domain; one clk_core period bounds that assertion.
+# The resets assert asynchronously and reach the reset synchronizers, and through their clear arcs
+# every register of the domain. rst_core_n also clears the two rx ready flops directly. One clk_core
+# period bounds each assertion.
 set_max_delay 12.8 -from [get_ports {rst_core_n rst_rx_n}]
 # The reset release is timed by the synchronizers, so the raw input has no hold relation.
 set_false_path -hold -from [get_ports {rst_core_n rst_rx_n}]

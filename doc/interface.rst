@@ -582,8 +582,9 @@ charge that the receive engine has not yet seen. For example, with a window of 2
 edge by 8,248, so the window becomes 11,752. An update for a connection that is not configured is dropped.
 
 An update normally takes effect at most 12 clk_core cycles after its transfer on rx_win. It can wait longer behind other
-updates, behind a packet, burst open or burst end that the engine is already processing, or while the status queue is
-full (see Where requests meet). A PDU header or window check made in the meantime uses the older value.
+updates, behind a packet, burst open or burst end that the engine is already processing, behind the charge of a dropped
+PDU on its way back, or while the status queue is full (see Where requests meet). A PDU header or window check made in
+the meantime uses the older value.
 
 Data-Out PDUs
 =============
@@ -645,11 +646,13 @@ because holding it longer would break the latency bound below. TCP transmit must
 The bench therefore compares the bytes of each PDU (the lanes that pdu_keep marks, in order) and does not check beat
 boundaries.
 
-When read data arrives every cycle, the beats are full. The exception is a join where one read ends inside a beat and
-the next read starts inside one, which can leave one partial beat. An 8 KB PDU with both digests from one scatter entry
-is then 8,248 bytes in exactly 1,031 beats. Beats 0 to 5 carry the BHS, beat 6 carries the header digest in lanes 0 to 3
-and data bytes 0 to 3 in lanes 4 to 7, and beat 1,030 carries data bytes 8,188 to 8,191 and the data digest. From two
-scatter entries of 4,096 bytes that each start in lane 5, the same PDU takes 1,032 beats.
+When a PDU's first read data is in the engine by the time its header leaves, and read data then arrives every cycle,
+the beats are full and leave in consecutive cycles while pdu_ready is high. The exception is a join where one read ends
+inside a beat and the next read starts inside one, which can leave one partial beat. An 8 KB PDU with both digests from
+one scatter entry is then 8,248 bytes in exactly 1,031 beats and 1,031 cycles, at any host address. Beats 0 to 5 carry
+the BHS, beat 6 carries the header digest in lanes 0 to 3 and data bytes 0 to 3 in lanes 4 to 7, and beat 1,030 carries
+data bytes 8,188 to 8,191 and the data digest. From two scatter entries of 4,096 bytes that each start in lane 5, the
+same PDU takes 1,032 beats in 1,032 cycles.
 
 A byte that arrives on rdat_data in cycle n leaves on pdu_data in cycle n + 5, or in cycle n + 6 when it has to wait to
 be merged with the next beat. This holds when pdu_ready is high and no header or other data is ahead of the byte, and it
@@ -669,9 +672,11 @@ is presented on rdreq. It is the smallest of these:
   multiple of 4.
 
 A PDU is charged its full size on the wire, 48 + 4 * HeaderDigest + L rounded up to a multiple of 4 + 4 * DataDigest
-bytes, when L is fixed. A started PDU never waits for window. A burst starts its next PDU only when A is at least 512
-bytes or at least the bytes left in the burst, whichever is smaller. For example, on a connection with both digests, an
-MRDSL of 8,192 and a window of 8,247 bytes, A is 8,188 and the PDU carries 8,188 bytes.
+bytes, when L is fixed. A PDU that is dropped after a failed read (see Failed reads) gets its charge back, which is
+added to the connection's window like an update. A started PDU never waits for window. A burst starts its next PDU
+only when A is at least 512 bytes or at least the bytes left in the burst, whichever is smaller. For example, on a
+connection with both digests, an MRDSL of 8,192 and a window of 8,247 bytes, A is 8,188 and the PDU carries 8,188
+bytes.
 
 PDUs shorter than the MRDSL and the rest of the burst are legal and appear whenever the window or the prefetched list is
 short. The bench need not predict them. It checks that the bursts' bytes arrive in order, exactly once, with correct
@@ -767,8 +772,8 @@ together, apart, or overlapping, in any order.
      - Every task is closed, every connection is unconfigured, every burst and queued status is lost and the read data
        buffer is emptied. desc_ready, sts_valid, rdreq_valid, rdat_credit and pdu_valid fall at once and stay low. A PDU
        that was leaving is cut without pdu_last. Read data beats are dropped. The R2Ts and window updates already
-       accepted, and those accepted on rx_r2t and rx_win until clk_rx sees the reset (at most three clk_rx cycles), are
-       discarded. rx_r2t_ready and rx_win_ready are low from then until the core is out of reset.
+       accepted are discarded, and rx_r2t_ready and rx_win_ready fall at once and stay low until the core is out of
+       reset.
    * - rst_rx_n
      - rx_r2t_ready and rx_win_ready fall at once. R2Ts and window updates that the core has not yet taken in are lost.
        Open tasks, connections and running bursts are kept, and PDUs keep leaving. A lost update can only leave a
@@ -782,7 +787,8 @@ which the reset of its domain is high. After rst_core_n, desc_ready and rdat_cre
 descriptor that is presented from the first cycle after the reset, or earlier, is taken at edge 4. rx_r2t_ready and
 rx_win_ready rise at clk_rx edge 5 after rst_rx_n, and after rst_core_n at the third rising edge of clk_rx that follows
 clk_core edge 2. After both resets the later of the two applies. A clk_rx edge that coincides with that clk_core edge
-may count either way, as may a release that coincides with an edge of its own clock. An R2T or update presented in the
+may count either way, as may a release that coincides with an edge of its own clock. A clk_rx edge that coincides with
+the assertion of rst_core_n may still take an R2T or update, which is then discarded. An R2T or update presented in the
 first cycle after the reset is taken at the first clk_rx edge at which the readies are high. sts_valid, rdreq_valid and
 pdu_valid stay low until there is something to send. Every valid and ready output, rdat_credit, pdu_keep and pdu_last
 are 0 during and after a reset and are never unknown. sts_data, rdreq_data, pdu_data and pdu_conn may be unknown until

@@ -94,35 +94,37 @@ module napoli_wde #(
   logic         win_pop;
 
   wde_rx_cdc #(.WIDTH(136)) u_r2t_cdc (
-    .clk_rx     (clk_rx),
-    .rst_rx_n   (rx_rst_n),
-    .core_up_rx (core_up_rx),
-    .clk_core   (clk_core),
-    .rst_core_n (core_rst_n),
-    .rx_up_core (rx_up_core),
-    .test_mode  (test_mode),
-    .in_valid   (rx_r2t_valid),
-    .in_ready   (rx_r2t_ready),
-    .in_data    (rx_r2t_data),
-    .out_valid  (r2t_valid),
-    .out_data   (r2t_data),
-    .out_pop    (r2t_pop)
+    .clk_rx        (clk_rx),
+    .rst_rx_n      (rx_rst_n),
+    .rst_core_in_n (rst_core_n),
+    .core_up_rx    (core_up_rx),
+    .clk_core      (clk_core),
+    .rst_core_n    (core_rst_n),
+    .rx_up_core    (rx_up_core),
+    .test_mode     (test_mode),
+    .in_valid      (rx_r2t_valid),
+    .in_ready      (rx_r2t_ready),
+    .in_data       (rx_r2t_data),
+    .out_valid     (r2t_valid),
+    .out_data      (r2t_data),
+    .out_pop       (r2t_pop)
   );
 
   wde_rx_cdc #(.WIDTH(72)) u_win_cdc (
-    .clk_rx     (clk_rx),
-    .rst_rx_n   (rx_rst_n),
-    .core_up_rx (core_up_rx),
-    .clk_core   (clk_core),
-    .rst_core_n (core_rst_n),
-    .rx_up_core (rx_up_core),
-    .test_mode  (test_mode),
-    .in_valid   (rx_win_valid),
-    .in_ready   (rx_win_ready),
-    .in_data    (rx_win_data),
-    .out_valid  (win_valid),
-    .out_data   (win_data),
-    .out_pop    (win_pop)
+    .clk_rx        (clk_rx),
+    .rst_rx_n      (rx_rst_n),
+    .rst_core_in_n (rst_core_n),
+    .core_up_rx    (core_up_rx),
+    .clk_core      (clk_core),
+    .rst_core_n    (core_rst_n),
+    .rx_up_core    (rx_up_core),
+    .test_mode     (test_mode),
+    .in_valid      (rx_win_valid),
+    .in_ready      (rx_win_ready),
+    .in_data       (rx_win_data),
+    .out_valid     (win_valid),
+    .out_data      (win_data),
+    .out_pop       (win_pop)
   );
 
   // intake to slots, arbiter and walker
@@ -294,6 +296,21 @@ module napoli_wde #(
   logic                cmd_hd;
   logic                cmd_dd;
 
+  // PDU headers
+  logic                hdr_valid;
+  logic [63:0]         hdr_data;
+  logic                hdr_end;
+  logic [31:0]         hdr_digest;
+  logic [23:0]         hdr_length;
+  logic                hdr_hd;
+  logic                hdr_dd;
+  logic [7:0]          hdr_conn;
+  logic [4:0]          hdr_slot;
+  logic                hdr_first;
+  logic                hdr_take;
+  logic                hdr_drop;
+  logic                refund_valid;
+
   wde_slots #(.BURST_SLOTS(N)) u_slots (
     .clk                  (clk_core),
     .rst_n                (core_rst_n),
@@ -402,6 +419,12 @@ module napoli_wde #(
     .update_expstatsn      (update_expstatsn),
     .update_keep_expstatsn (update_keep_expstatsn),
     .update_busy           (update_busy),
+    .drop_valid            (hdr_drop),
+    .drop_conn             (hdr_conn),
+    .drop_length           (hdr_length),
+    .drop_hd               (hdr_hd),
+    .drop_dd               (hdr_dd),
+    .refund_valid          (refund_valid),
     .window_slot           (window_slot),
     .window_value          (window_value),
     .window_expstatsn      (window_expstatsn),
@@ -485,18 +508,6 @@ module napoli_wde #(
   );
 
   // data path
-  logic        hdr_valid;
-  logic [63:0] hdr_data;
-  logic        hdr_end;
-  logic [31:0] hdr_digest;
-  logic [23:0] hdr_length;
-  logic        hdr_hd;
-  logic        hdr_dd;
-  logic [7:0]  hdr_conn;
-  logic [4:0]  hdr_slot;
-  logic        hdr_first;
-  logic        hdr_take;
-  logic        hdr_drop;
   logic        egress_valid;
   logic        egress_ready;
   logic [63:0] egress_data;
@@ -533,7 +544,8 @@ module napoli_wde #(
     .hdr_slot      (hdr_slot),
     .hdr_first     (hdr_first),
     .hdr_take      (hdr_take),
-    .hdr_drop      (hdr_drop)
+    .hdr_drop      (hdr_drop),
+    .refund_valid  (refund_valid)
   );
 
   wde_realign u_realign (

@@ -4,7 +4,8 @@
 // same value, so together they act as one table entry. Each cycle we pick a qualified slot by round
 // robin, write its precomputed remainder to every slot of the connection and requalify those slots
 // with one comparison each against the new window. The PDU command and the start of the PDU follow
-// from the registered pick over the next three cycles, away from the loop.
+// from the registered pick over the next three cycles, away from the loop. The charge of a PDU that
+// the realigner drops is returned through the update stage, like a window update.
 module wde_arbiter #(
   parameter int BURST_SLOTS = 16
 ) (
@@ -43,6 +44,13 @@ module wde_arbiter #(
   input  logic [31:0]                   update_expstatsn,
   input  logic                          update_keep_expstatsn,
   output logic                          update_busy,
+
+  input  logic                          drop_valid,
+  input  logic [7:0]                    drop_conn,
+  input  logic [23:0]                   drop_length,
+  input  logic                          drop_hd,
+  input  logic                          drop_dd,
+  output logic                          refund_valid,
 
   input  logic [4:0]                    window_slot,
   output logic [23:0]                   window_value,
@@ -117,6 +125,8 @@ module wde_arbiter #(
 
   // update stage
   logic [1:0]   update_phase;
+  logic         update_stage_busy;
+  logic         update_start;
   logic [31:0]  update_increment_q;
   logic [31:0]  update_expstatsn_q;
   logic         update_keep_q;
@@ -125,11 +135,23 @@ module wde_arbiter #(
   logic [N-1:0] update_hold;
   logic [N-1:0] update_apply;
 
+  // refund of a dropped PDU
+  logic [7:0]   refund_conn;
+  logic [18:0]  refund_amount;
+  logic [3:0]   drop_header_words;
+  logic [16:0]  drop_words;
+
   // A charge in the capture cycle is in the window that the sum reads. The slots of the connection
   // stay out of the pick while the sum and the apply are pending.
-  assign update_busy  = (update_phase != 2'd0);
-  assign update_hold  = update_match & {N{update_busy}};
-  assign update_apply = update_match & {N{update_phase == 2'd2}};
+  assign update_stage_busy = (update_phase != 2'd0);
+  assign update_hold       = update_match & {N{update_stage_busy}};
+  assign update_apply      = update_match & {N{update_phase == 2'd2}};
+
+  // A waiting refund counts as busy, so the sequencer starts no job and loads no slot until it has
+  // been captured. An update from the sequencer is only offered when that flag was low in the cycle
+  // before, and it goes first when it meets a refund that arrived in that cycle.
+  assign update_busy       = update_stage_busy | refund_valid;
+  assign update_start      = (update_valid | refund_valid) & ~update_stage_busy;
 
   // pick
   logic [N-1:0] request;
@@ -279,6 +301,29 @@ module wde_arbiter #(
     assign qualified[j]    = flags_valid & r_qualified & (~r_full | remainder_valid);
   end
 
+  // The slot of a dropped PDU closes only through a sequencer job, and no job starts while a refund
+  // waits or passes the stage, so the refund always finds its connection's entry in the table. The
+  // header builder offers no PDU while a refund waits, so one register is enough.
+  assign drop_header_words = 4'd12 + {3'd0, drop_hd} + {3'd0, drop_dd};
+  assign drop_words        = drop_length[18:2] + {16'd0, |drop_length[1:0]} + {13'd0, drop_header_words};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refund_valid <= 1'b0;
+    end else if (drop_valid) begin
+      refund_valid <= 1'b1;
+    end else if (!update_valid && !update_stage_busy) begin
+      refund_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drop_valid) begin
+      refund_conn   <= drop_conn;
+      refund_amount <= {drop_words, 2'b00};
+    end
+  end
+
   // update stage: capture and match, sum, apply
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -287,26 +332,29 @@ module wde_arbiter #(
       update_phase <= 2'd0;
     end else if (update_phase == 2'd1) begin
       update_phase <= 2'd2;
-    end else if (update_valid) begin
+    end else if (update_start) begin
       update_phase <= 2'd1;
     end
   end
 
+  // Both matches are formed in parallel, so that the update's valid only selects between them.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       update_match <= '0;
-    end else if (update_valid && !update_busy) begin
+    end else if (update_start) begin
       for (int i = 0; i < N; i++) begin
-        update_match[i] <= slot_valid[i] & (slot_conn[i] == update_conn);
+        update_match[i] <= slot_valid[i] & (update_valid ? (slot_conn[i] == update_conn)
+                                                          : (slot_conn[i] == refund_conn));
       end
     end
   end
 
+  // a refund keeps ExpStatSN
   always_ff @(posedge clk) begin
-    if (update_valid && !update_busy) begin
-      update_increment_q <= update_increment;
+    if (update_start) begin
+      update_increment_q <= update_valid ? update_increment : {13'd0, refund_amount};
       update_expstatsn_q <= update_expstatsn;
-      update_keep_q      <= update_keep_expstatsn;
+      update_keep_q      <= update_keep_expstatsn | ~update_valid;
     end
     if (update_phase == 2'd1) begin
       update_sum <= saturate(update_window_source(), update_increment_q);

@@ -37,7 +37,8 @@ module wde_header (
   output logic [4:0]  hdr_slot,
   output logic        hdr_first,
   input  logic        hdr_take,
-  input  logic        hdr_drop
+  input  logic        hdr_drop,
+  input  logic        refund_valid
 );
 
   localparam int DEPTH = 8;
@@ -250,7 +251,22 @@ module wde_header (
   end
 
   // Header to realigner
-  assign hdr_valid = emit_valid;
+  //
+  // No header is offered while the charge of a dropped PDU waits in the arbiter, so a second drop
+  // never finds that register full. The realigner is then between PDUs, where a low valid only makes
+  // it wait. The hold is registered here, one cycle longer than the wait, to keep the arbiter's flag
+  // off the realigner's start path.
+  logic refund_hold;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      refund_hold <= 1'b0;
+    end else begin
+      refund_hold <= hdr_drop || refund_valid;
+    end
+  end
+
+  assign hdr_valid = emit_valid && !refund_hold;
   assign hdr_data = bhs_beat(emit.bhs, emit_beat);
   assign hdr_end = (emit_beat == 3'd5);
   assign hdr_digest = emit_digest;

@@ -608,7 +608,9 @@ module wde_intake (
         if (step == 4'd5 || step == 4'd6) begin
           next_address = ctx_conn;
         end
-        if (step == 4'd11) begin
+        // The load waits while a returned charge waits for or passes the update stage, because
+        // that charge would not reach the new slot.
+        if (step == 4'd11 && !update_busy) begin
           job_end = 1'b1;
           if (job_flag) begin
             sts_push  = 1'b1;
@@ -789,7 +791,7 @@ module wde_intake (
     end else if (job_end) begin
       job  <= JOB_IDLE;
       step <= '0;
-    end else if (!(job == JOB_TASK && step == 4'd0 && !desc_full)) begin
+    end else if (!(job == JOB_TASK && step == 4'd0 && !desc_full) && !(job == JOB_OPEN && step == 4'd11 && update_busy)) begin
       step <= step + 4'd1;
     end
   end

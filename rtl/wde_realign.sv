@@ -212,18 +212,28 @@ module wde_realign (
   logic        error_now;
   logic [31:0] crc;
   logic [31:0] crc_next;
+  logic [31:0] digest;
+  logic [31:0] digest_next;
+  logic [1:0]  digest_sent;
   logic [63:0] hold;
   logic [2:0]  hold_count;
   logic        hold_due;
   logic        hold_clk;
+  logic        header_end;
+  logic        first_join;
   logic [63:0] new_data;
   logic [3:0]  new_count;
   logic        new_payload;
   logic        end_of_pdu;
+  logic [3:0]  data_total;
+  logic        tail;
   logic [3:0]  total;
   logic [63:0] rotated;
   logic [7:0]  held_lanes;
   logic [63:0] composed;
+  logic [7:0]  digest_start;
+  logic [7:0]  digest_lanes;
+  logic [63:0] digest_placed;
   logic        full;
   logic        emit;
   logic        finish;
@@ -506,11 +516,11 @@ module wde_realign (
         new_data = s2_valid ? s2_data : 64'd0;
         new_count = s2_valid ? s2_count : 4'd0;
         new_payload = 1'b1;
-        end_of_pdu = s2_valid && s2_last && !pdu_dd;
+        end_of_pdu = s2_valid && s2_last && (!pdu_dd || tail);
       end
       DIGEST: begin
-        new_data = {32'b0, pdu_error ? crc : ~crc};
-        new_count = 4'd4;
+        new_data = {32'b0, digest} >> {digest_sent, 3'b000};
+        new_count = 4'd4 - {2'b0, digest_sent};
         end_of_pdu = 1'b1;
       end
       FLUSH: begin
@@ -525,11 +535,18 @@ module wde_realign (
   assign pdu_start = (phase == IDLE) && step;
   assign hdr_take = step && (((phase == IDLE) && !start_drop) || (phase == HEADER));
   assign hdr_drop = pdu_start && start_drop;
-  assign s2_consume = (phase == DATA) && step && s2_valid;
+  assign s2_consume = step && s2_valid && ((phase == DATA) || first_join);
   assign error_now = pdu_error || (s2_consume && s2_error);
 
+  // The header digest waits in the hold register after the BHS. The first data beat joins it there when it fits, so
+  // that a short first read beat does not leave the first DATA cycle without a beat.
+  assign header_end = (phase == HEADER) && hdr_end;
+  assign first_join = header_end && s2_valid && (s2_count <= (pdu_hd ? 4'd3 : 4'd7));
+
   // Merge with the held bytes
-  assign total = {1'b0, hold_count} + new_count;
+  assign data_total = {1'b0, hold_count} + s2_count;
+  assign tail = (phase == DATA) && s2_valid && s2_last && pdu_dd && !data_total[3];
+  assign total = tail ? data_total + 4'd4 : {1'b0, hold_count} + new_count;
   assign rotated = rotate_up(new_data, hold_count);
 
   assign held_lanes = ~(8'hFF << hold_count);
@@ -554,15 +571,19 @@ module wde_realign (
         end
       end
       HEADER: begin
-        if (hdr_end) begin
+        if (first_join && s2_last && pdu_dd) begin
+          phase_next = DIGEST;
+        end else if (first_join && s2_last) begin
+          phase_next = FLUSH;
+        end else if (hdr_end) begin
           phase_next = DATA;
         end
       end
       DATA: begin
-        if (s2_valid && s2_last && pdu_dd) begin
-          phase_next = DIGEST;
-        end else if (s2_valid && s2_last && finish) begin
+        if (s2_valid && s2_last && finish) begin
           phase_next = IDLE;
+        end else if (s2_valid && s2_last && pdu_dd) begin
+          phase_next = DIGEST;
         end else if (s2_valid && s2_last) begin
           phase_next = FLUSH;
         end
@@ -587,8 +608,10 @@ module wde_realign (
   );
 
   always_ff @(posedge hold_clk) begin
-    if ((phase == HEADER) && hdr_end) begin
-      hold <= {32'b0, hdr_digest};
+    if (header_end && pdu_hd) begin
+      hold <= {s2_data[31:0], hdr_digest};
+    end else if (header_end) begin
+      hold <= s2_data;
     end else if (full) begin
       hold <= rotated;
     end else begin
@@ -601,8 +624,11 @@ module wde_realign (
       hold_count <= 3'd0;
       hold_due <= 1'b0;
     end else if (step) begin
-      if ((phase == HEADER) && hdr_end) begin
-        hold_count <= pdu_hd ? 3'd4 : 3'd0;
+      if (header_end) begin
+        hold_count <= (pdu_hd ? 3'd4 : 3'd0) + (first_join ? s2_count[2:0] : 3'd0);
+        hold_due <= first_join;
+      end else if (tail) begin
+        hold_count <= 3'd0;
         hold_due <= 1'b0;
       end else if (full) begin
         hold_count <= 3'(total - 4'd8);
@@ -625,6 +651,28 @@ module wde_realign (
     .crc_out (crc_next)
   );
 
+  assign digest = pdu_error ? crc : ~crc;
+
+  // The digest joins the last data beat at lane data_total, and any of its bytes past lane 7 follow in phase DIGEST
+  // from the registered value, so only a one-of-four byte select sits behind the CRC tree. Its polarity comes from the
+  // two error registers rather than error_now, which would bring the step logic into that path. The two agree
+  // whenever a tail beat is loaded.
+  assign digest_next = (pdu_error || s2_error) ? crc_next : ~crc_next;
+  assign digest_start = tail ? (8'd1 << data_total[2:0]) : 8'd0;
+
+  for (genvar i = 0; i < 8; i++) begin : g_digest_lane
+    always_comb begin
+      digest_lanes[i] = 1'b0;
+      digest_placed[8*i +: 8] = 8'd0;
+      for (int b = 0; b < 4 && b <= i; b++) begin
+        if (digest_start[i - b]) begin
+          digest_lanes[i] = 1'b1;
+          digest_placed[8*i +: 8] = digest_next[8*b +: 8];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       phase <= IDLE;
@@ -634,6 +682,7 @@ module wde_realign (
       pdu_dd <= 1'b0;
       pdu_error <= 1'b0;
       crc <= 32'hFFFFFFFF;
+      digest_sent <= 2'd0;
       slot_failed <= 32'd0;
       done_valid <= 1'b0;
       done_slot <= 5'd0;
@@ -658,6 +707,9 @@ module wde_realign (
         crc <= crc_next;
         pdu_error <= error_now;
       end
+      if (step) begin
+        digest_sent <= tail ? 2'(4'd8 - data_total) : 2'd0;
+      end
       if (step && (phase != IDLE) && (phase_next == IDLE)) begin
         done_valid <= 1'b1;
         done_slot <= pdu_slot;
@@ -678,7 +730,9 @@ module wde_realign (
   );
 
   always_ff @(posedge out_clk) begin
-    egress_data <= composed;
+    for (int i = 0; i < 8; i++) begin
+      egress_data[8*i +: 8] <= digest_lanes[i] ? digest_placed[8*i +: 8] : composed[8*i +: 8];
+    end
     egress_count <= full ? 4'd8 : total;
     egress_last <= end_of_pdu && (total <= 4'd8);
     egress_conn <= (phase == IDLE) ? hdr_conn : pdu_conn;

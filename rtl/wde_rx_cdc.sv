@@ -8,6 +8,7 @@ module wde_rx_cdc #(
 ) (
   input  logic             clk_rx,
   input  logic             rst_rx_n,
+  input  logic             rst_core_in_n,
   input  logic             core_up_rx,
   input  logic             clk_core,
   input  logic             rst_core_n,
@@ -67,20 +68,31 @@ module wde_rx_cdc #(
   assign port_next       = (port_valid & ~write) | (in_valid & in_ready);
   assign used_next       = used + {3'd0, write} + {3'd0, port_next};
 
+  // The core's reset pin clears the ready at once, so that nothing is taken while the core is in reset. The
+  // release of that clear is asynchronous to clk_rx but cannot set the flop, since core_up_rx holds D low until then.
+  logic ready_rst_n;
+
+  assign ready_rst_n = rst_rx_n & rst_core_in_n;
+
+  always_ff @(posedge clk_rx or negedge ready_rst_n) begin
+    if (!ready_rst_n) begin
+      in_ready <= 1'b0;
+    end else begin
+      in_ready <= core_up_rx & (used_next <= 4'd6);
+    end
+  end
+
   always_ff @(posedge clk_rx or negedge rst_rx_n) begin
     if (!rst_rx_n) begin
-      in_ready      <= 1'b0;
       port_valid    <= 1'b0;
       write_pointer <= '0;
       write_gray    <= '0;
     end else if (!core_up_rx) begin
-      in_ready      <= 1'b0;
       port_valid    <= 1'b0;
       write_pointer <= '0;
       write_gray    <= '0;
     end else begin
       port_valid <= port_next;
-      in_ready   <= (used_next <= 4'd6);
       if (write) begin
         write_pointer <= write_pointer + 4'd1;
         write_gray    <= to_gray(write_pointer + 4'd1);

@@ -157,9 +157,12 @@ module napoli_wde_tb;
   // rx edges since the last assertion of rst_core_n
   int core_assert_age = 100;
   bit core_reset_fell = 0;
+  realtime core_fall_time = 0;
 
-  always @(negedge rst_core_n)
+  always @(negedge rst_core_n) begin
     core_reset_fell = 1;
+    core_fall_time = $realtime;
+  end
 
   always @(posedge clk_rx) begin
     if (core_reset_fell)
@@ -169,9 +172,9 @@ module napoli_wde_tb;
     core_reset_fell = 0;
   end
 
-  // R2Ts and updates taken while the core reset is on its way to clk_rx are discarded
+  // An R2T or update taken while rst_core_n is low fails below, and the scoreboard skips it.
   function automatic bit rx_discard();
-    return !rst_core_n || core_assert_age <= 4;
+    return !rst_core_n;
   endfunction
 
   // descriptor port
@@ -207,10 +210,15 @@ module napoli_wde_tb;
     end
   end
 
-  // status port
+  // status port, with the last CONN_INFO of each connection
+  bit [63:0] conn_info[256];
+
   always @(posedge clk_core) begin
-    if (rst_core_n && sts_valid && sts_ready)
+    if (rst_core_n && sts_valid && sts_ready) begin
       board.status(sts_data, $realtime);
+      if (sts_data[3:0] == ST_CONN_INFO)
+        conn_info[sts_data[11:4]] = sts_data;
+    end
     sts_ready <= !sts_hold && !sts_random.chance(sts_stall_pct);
   end
 
@@ -456,13 +464,12 @@ module napoli_wde_tb;
   task automatic check_rx_reset_outputs(string when);
     if (!rst_rx_n && rx_reset_settled && (rx_r2t_ready || rx_win_ready))
       fail($sformatf("%s with rst_rx_n low: rx_r2t_ready %b rx_win_ready %b", when, rx_r2t_ready, rx_win_ready));
+    if (!rst_core_n && core_reset_settled && (rx_r2t_ready || rx_win_ready))
+      fail($sformatf("%s with rst_core_n low: rx_r2t_ready %b rx_win_ready %b", when, rx_r2t_ready, rx_win_ready));
   endtask
 
-  always @(posedge clk_rx) begin
+  always @(posedge clk_rx)
     check_rx_reset_outputs("at a rising clk_rx edge");
-    if (!rst_core_n && core_reset_settled && core_assert_age >= 4 && (rx_r2t_ready || rx_win_ready))
-      fail($sformatf("rx_r2t_ready %b rx_win_ready %b three clk_rx cycles after rst_core_n fell", rx_r2t_ready, rx_win_ready));
-  end
 
   always @(negedge clk_rx)
     check_rx_reset_outputs("at a falling clk_rx edge");
@@ -470,6 +477,11 @@ module napoli_wde_tb;
   always @(negedge rst_rx_n) begin
     #0.5;
     check_rx_reset_outputs("0.5 ns after assertion");
+  end
+
+  always @(negedge rst_core_n) begin
+    #0.5;
+    check_rx_reset_outputs("0.5 ns after the assertion of rst_core_n");
   end
 
   // release timing: edge 1 is the first rising edge that sees the reset high
@@ -517,7 +529,16 @@ module napoli_wde_tb;
   always @(posedge clk_rx) begin
     automatic bit due = rx_edges >= 5 && rx_edges_after_core >= 3;
     automatic bit either = rx_edge_near_core && rx_edges >= 5 && rx_edges_after_core == 2;
+    automatic bit taken = rst_rx_n && ((rx_r2t_valid && rx_r2t_ready) || (rx_win_valid && rx_win_ready));
+    automatic bit core_closed = rst_core_n ? rx_edges_after_core < 3 && !(rx_edge_near_core && rx_edges_after_core == 2) :
+                                             core_reset_settled;
     last_rx_edge = $realtime;
+
+    // nothing is taken from the assertion of rst_core_n until the readies are due after its release
+    if (taken && core_closed)
+      fail($sformatf("an R2T or update was taken at a clk_rx edge %0.2f ns after rst_core_n fell (rx_r2t_ready %b rx_win_ready %b)",
+                     $realtime - core_fall_time, rx_r2t_ready, rx_win_ready));
+
     if (rst_rx_n && rst_core_n && (rx_edges < 100 || rx_edges_after_core < 100)) begin
       if (!due && !either && (rx_r2t_ready || rx_win_ready))
         fail($sformatf("rx_r2t_ready %b rx_win_ready %b rose before clk_rx edge 5 after rst_rx_n or before the third clk_rx edge after clk_core edge 2 of rst_core_n",

@@ -70,6 +70,21 @@
     send_r2t(conn, itt, new_ttt(), 32'(offset), 32'(length));
   endtask
 
+  // one 8 KB PDU alone, over scatter entries of entry_length bytes that start in lane
+  task automatic single_8k_pdu(int conn, int entry_length, int lane);
+    bit [31:0] itt = new_itt();
+    int count = board.pdu8k_count;
+    random_entries(8192, entry_length, entry_length, lane);
+    make_task(itt, conn, 0);
+    wait_descriptors();
+    whole_burst(itt, conn, 8192);
+    wait_quiet(20000, "8 KB PDU");
+    close_all();
+    if (board.pdu8k_count != count + 1)
+      fail($sformatf("%0d PDUs of 8 KB with both digests from %0d-byte entries in lane %0d, not one", board.pdu8k_count - count,
+                     entry_length, lane));
+  endtask
+
   function automatic void test_settings();
     case (test_name)
       "workload": watchdog_ns = 4_000_000.0;
@@ -174,7 +189,28 @@
         close_all();
       end
     latency_probe = 0;
-    check_connections(0, 4);
+
+    // 8 KB PDUs with both digests from one entry at every host address modulo 8, then from two 4 KB entries that
+    // each start in lane 5. The host answers in 4 cycles, so the data is in the engine when the header leaves.
+    host_latency = 4;
+    conn_write(5, 24'hFFFFFF, 4, 1, 1, 1, random32());
+    wait_descriptors();
+    for (int lane = 0; lane < 8; lane++) begin
+      single_8k_pdu(5, 8192, lane);
+      $display("workload: 8 KB PDU from one entry in lane %0d, %0d beats in %0d cycles", lane, board.pdu8k_last_beats,
+               board.pdu8k_last_cycles);
+      if (board.pdu8k_last_beats != 1031)
+        fail($sformatf("an 8 KB PDU from one entry in lane %0d took %0d beats, not 1031", lane, board.pdu8k_last_beats));
+      if (board.pdu8k_last_cycles > pdu8k_cycles)
+        pdu8k_cycles = board.pdu8k_last_cycles;
+    end
+    single_8k_pdu(5, 4096, 5);
+    $display("workload: 8 KB PDU from two entries in lane 5, %0d beats in %0d cycles", board.pdu8k_last_beats,
+             board.pdu8k_last_cycles);
+    if (board.pdu8k_last_beats != 1032 || board.pdu8k_last_cycles != 1032)
+      fail($sformatf("an 8 KB PDU from two 4 KB entries in lane 5 took %0d beats in %0d cycles, not 1032 in 1032",
+                     board.pdu8k_last_beats, board.pdu8k_last_cycles));
+    check_connections(0, 5);
 
     $display("FIGURE payload_mbps %0d", int'(payload_mbps));
     $display("FIGURE pdu8k_cycles %0d", pdu8k_cycles);
@@ -917,6 +953,128 @@
     wait_quiet(20000, "unsolicited data beyond the EDTL");
     check_connections(0, 2);
     close_all();
+
+    // the charges of dropped PDUs return to the window, round after round
+    host_latency = 40;
+    conn_write(44, 20000, 0, 1, 1, 0, 32'h4400);
+    conn_write(45, 20000, 0, 1, 1, 1, 32'h4500);
+    conn_write(46, 20000, 0, 1, 1, 2, 32'h4600);
+    wait_descriptors();
+    for (int round = 0; round < 8; round++) begin
+      dropped_charges(44, round, 0);
+      dropped_charges(45, round, 1);
+      dropped_charges_busy(46, round);
+    end
+    host_latency = 10;
+  endtask
+
+  // One R2T of 4,000 bytes on 100-byte entries, with the third to sixth payload read failed in turn,
+  // so that the PDUs picked behind the failed one are dropped. The update acknowledges exactly the bytes
+  // that left, while the slot is still open or after its window has been written back.
+  task automatic dropped_charges(int conn, int round, bit closed_first);
+    bit [31:0] itt = new_itt();
+    bit [31:0] ttt = new_ttt();
+    longint used = board.trackers[conn].used;
+    string label;
+    wde_burst burst;
+    int waited = 0;
+
+    if (closed_first)
+      label = "after the slot closed";
+    else
+      label = "while the slot is open";
+    label = $sformatf("dropped PDUs on connection %0d, round %0d, update %s", conn, round + 1, label);
+    random_entries(4000, 100, 100);
+    make_task(itt, conn, round);
+    wait_descriptors();
+    board.fail_payload_read[itt[7:0]] = 2 + round % 4;
+    send_r2t(conn, itt, ttt, 0, 4000);
+
+    // until the PDU with the failed bytes has left
+    do begin
+      @(posedge clk_core);
+      waited++;
+      burst = find_burst(itt, ttt);
+    end while ((burst == null || !burst.read_failed) && waited < 20000);
+    if (burst == null || !burst.read_failed) begin
+      fail($sformatf("%s: no PDU with the failed read left in %0d cycles", label, waited));
+      finish_run();
+    end
+
+    if (closed_first)
+      wait_quiet(20000, label);
+    send_update(conn, 32'(board.trackers[conn].used - used), peer_sn[conn]);
+    wait_quiet(20000, label);
+    check_connections(conn, conn);
+    if (conn_info[conn][35:12] != 24'd20000)
+      fail($sformatf("%s: CONN_INFO gives a window of %0d after every byte sent was acknowledged, not 20000", label,
+                     conn_info[conn][35:12]));
+    task_close(itt);
+    wait_descriptors();
+    void'(open_itts.pop_back());
+    board.fail_payload_read[itt[7:0]] = -1;
+  endtask
+
+  // As above, with an update of one byte in every clk_rx cycle and three more bursts of the connection
+  // opening while the PDUs are dropped, so that the returned charges meet updates and slot loads.
+  task automatic dropped_charges_busy(int conn, int round);
+    bit [31:0] itt = new_itt();
+    bit [31:0] ttt = new_ttt();
+    bit [31:0] others[3];
+    longint used = board.trackers[conn].used;
+    longint acked = 0;
+    string label = $sformatf("dropped PDUs on connection %0d, round %0d, among updates and burst opens", conn, round + 1);
+    wde_burst burst;
+    int waited = 0;
+
+    random_entries(4000, 100, 100);
+    make_task(itt, conn, round);
+    foreach (others[k]) begin
+      others[k] = new_itt();
+      random_entries(600, 100, 100);
+      make_task(others[k], conn, 8 + k);
+    end
+    wait_descriptors();
+    board.fail_payload_read[itt[7:0]] = 2 + round % 4;
+    send_r2t(conn, itt, ttt, 0, 4000);
+    do begin
+      @(posedge clk_core);
+      waited++;
+      burst = find_burst(itt, ttt);
+    end while ((burst == null || !burst.read_failed) && waited < 20000);
+    if (burst == null || !burst.read_failed) begin
+      fail($sformatf("%s: no PDU with the failed read left in %0d cycles", label, waited));
+      finish_run();
+    end
+
+    // the opens are spread over the drops by round
+    for (int cycle = 0; cycle < 400 && !burst.status_seen; cycle++) begin
+      if (update_queue.size() < 2) begin
+        peer_sn[conn]++;
+        send_update(conn, 1, peer_sn[conn]);
+        acked++;
+      end
+      if (cycle % 70 == 5 * round + 10 && cycle / 70 < 3)
+        whole_burst(others[cycle / 70], conn, 600);
+      wait_rx_cycles(1);
+    end
+    foreach (others[k])
+      if (find_burst_of_task(others[k]) == 0)
+        whole_burst(others[k], conn, 600);
+    wait_quiet(20000, label);
+    send_update(conn, 32'(board.trackers[conn].used - used - acked), peer_sn[conn]);
+    wait_quiet(20000, label);
+    check_connections(conn, conn);
+    if (conn_info[conn][35:12] != 24'd20000)
+      fail($sformatf("%s: CONN_INFO gives a window of %0d after every byte sent was acknowledged, not 20000", label,
+                     conn_info[conn][35:12]));
+    task_close(itt);
+    foreach (others[k])
+      task_close(others[k]);
+    wait_descriptors();
+    repeat (4)
+      void'(open_itts.pop_back());
+    board.fail_payload_read[itt[7:0]] = -1;
   endtask
 
   // each reset alone and both together, in mid-traffic, at the minimum length, swept across a crossing
@@ -1019,6 +1177,47 @@
     end
   endtask
 
+  // Core resets asserted at eight phases of clk_rx while R2Ts of no open task and window updates are presented on
+  // both rx ports. The bench's checks require both readies low 0.5 ns after the assertion and no transfer until they
+  // rise at the third clk_rx edge after clk_core edge 2.
+  task automatic core_reset_phases();
+    realtime offsets[8] = '{0.5, 2.5, 4.5, 6.5, 8.5, 10.5, 12.5, 15.3};
+    foreach (offsets[phase]) begin
+      int waited = 0;
+      conn_write(2, 1 << 20, 3, 0, 0, 2, 32'h9000);
+      wait_descriptors();
+      repeat (12) begin
+        send_r2t(2, {random32()[23:0], 8'hFD}, new_ttt(), 0, 512);
+        send_update(2, 64, 32'h9000);
+      end
+
+      // rst_core_n falls at the phase while both ports are ready and presenting
+      do begin
+        @(posedge clk_rx);
+        #(offsets[phase]);
+        waited++;
+      end while (!(rx_r2t_valid && rx_r2t_ready && rx_win_valid && rx_win_ready) && waited < 100);
+      if (waited >= 100)
+        fail($sformatf("core reset at %0.1f ns into a clk_rx cycle: the rx ports were never both ready and presenting",
+                       offsets[phase]));
+      fork
+        pulse_reset(0, 128.0, 0);
+        begin
+          #0.1;
+          repeat (3) begin
+            send_r2t(2, {random32()[23:0], 8'hFD}, new_ttt(), 0, 512);
+            send_update(2, 64, 32'h9000);
+          end
+        end
+      join
+      restore_after(0);
+      wait_r2ts_taken();
+      while (update_queue.size() > 0 || rx_win_valid)
+        @(posedge clk_rx);
+      wait_quiet(20000, $sformatf("core reset at %0.1f ns into a clk_rx cycle", offsets[phase]));
+    end
+  endtask
+
   task automatic test_resets();
     host_latency = 60;
     auto_ack = 1;
@@ -1087,6 +1286,8 @@
       wait_quiet(20000, $sformatf("burst after reset step %0d", step));
       close_all();
     end
+
+    core_reset_phases();
     check_connections(0, 1);
   endtask
 

@@ -205,6 +205,8 @@ package wde_bench_pkg;
     longint last_pdu_cycle;
     int pdu8k_max_cycles;
     int pdu8k_count;
+    int pdu8k_last_cycles;
+    int pdu8k_last_beats;
     int partial_beats;
 
     function new(bit [63:0] salt, realtime period_ns);
@@ -885,6 +887,8 @@ package wde_bench_pkg;
       if (length == 8192 && connection.header_digest && connection.data_digest) begin
         int cycles = int'(beat_cycle[$] - beat_cycle[0] + 1);
         pdu8k_count++;
+        pdu8k_last_cycles = cycles;
+        pdu8k_last_beats = beat_cycle.size();
         if (cycles > pdu8k_max_cycles)
           pdu8k_max_cycles = cycles;
       end
@@ -908,7 +912,6 @@ package wde_bench_pkg;
         burst.read_failed = 1;
         burst.failed_datasn = int'(datasn);
         context_entry.failed = 1;
-        tracker.window_inexact = 1;
         payload_reads[context_entry.itt[7:0]].delete();
         drop_reads[context_entry.itt[7:0]] = 1;
         if (burst.status_seen && burst.status_code == ST_READ_ERROR && burst.status_count != int'(datasn))
