@@ -71,7 +71,7 @@ $(FLOW_DIR)/2_floorplan.odb: $(call hashes,flow/pdn.tcl $(FLOW_DIR)/2_2_scan.odb
 place: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/place.png
 $(FLOW_DIR)/3_1_gplace.odb: $(call hashes,flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_DIR)/2_floorplan.odb) $(STAGE_INPUTS) $(SDC_INPUTS) | $(LOGS)
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/3_1_gplace.log
-$(FLOW_DIR)/3_place.odb: $(call hashes,flow/place.tcl $(FLOW_DIR)/3_1_gplace.odb) $(STAGE_INPUTS) $(SDC_INPUTS) | $(LOGS)
+$(FLOW_DIR)/3_place.odb: $(call hashes,flow/place.tcl flow/sram_pins.tcl flow/sram_capture.tcl $(FLOW_DIR)/3_1_gplace.odb) $(STAGE_INPUTS) $(SDC_INPUTS) | $(LOGS)
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/3_3_place.log
 $(FLOW_DIR)/place.png: $(call hashes,scripts/layout_image.tcl $(FLOW_DIR)/3_place.odb) $(STAGE_INPUTS) | $(LOGS)
 	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(FLOW_DIR)/3_place.odb IMAGE_PNG=$@ $(OPENROAD) scripts/layout_image.tcl 2>&1 | tee $(LOGS)/place_image.log
@@ -133,11 +133,12 @@ ci:
 SIGNOFF_ARGS ?=
 signoff: $(FLOW_DIR)/$(SIGNOFF_STAGE).gds $(FLOW_DIR)/final.png
 	@failed=; \
-	signoff run signoff/napoli_wde.toml -j 8 $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	signoff run signoff/napoli_wde.toml -j 8 -D stage=$(SIGNOFF_STAGE) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	scripts/check_cells $(CELLS_DIR)/approved.txt $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/6_final.v \
 	    $(foreach stage,$(ECO_STAGES),$(FLOW_DIR)/$(stage).v) $(FLOW_DIR)/$(SIGNOFF_STAGE).odb || failed="$$failed check-cells"; \
 	$(MAKE) check-floorplan || failed="$$failed check-floorplan"; \
 	$(MAKE) check-hold || failed="$$failed check-hold"; \
+	$(MAKE) check-sram || failed="$$failed check-sram"; \
 	$(MAKE) check-scan SCAN_NETLIST=$(FLOW_DIR)/$(SIGNOFF_STAGE).v || failed="$$failed check-scan"; \
 	$(MAKE) check-reset || failed="$$failed check-reset"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \

@@ -7,7 +7,8 @@ the issue loop. Both worked concrete cases through the plan and recomputed its b
 case, its severity, the fix now in the Napoli-WDE Specification and Napoli-WDE Ports and Registers, and the test or run
 that covers it. R1 to R11 come from the first review and S1 to S5 from the second. M1 and M2 are faults of the first
 cut of the update path that the issue loop model found (Napoli-WDE Protocol Models, Findings). D1 and D2 were found
-by reading the RTL against the specification after the bench first passed.
+by reading the RTL against the specification after the bench first passed, and D3 to D8 by checking the laid-out
+design against the requirements and Napoli-WDE Ports and Registers.
 
 .. list-table::
    :header-rows: 1
@@ -89,7 +90,8 @@ by reading the RTL against the specification after the bench first passed.
        rest on an estimate.
      - moderate
      - SRAM figures are marked as estimates, and the walker captures the list entry with no logic in the half cycle.
-     - sign-off timing of the SRAM read paths at the slow and fast corners, with the estimate noted in the run record
+     - make check-sram: every read path at the slow and fast corners with the planned 3 ns of access on the
+       extracted layout, figures in the run record (see D8)
    * - S1
      - An 8 KB PDU over short scatter entries needed more entries than the 32 in its slot's list region (16 slots).
        List fetches are barred inside a PDU, so the PDU waited for entries that could not come and the slot hung.
@@ -154,3 +156,44 @@ by reading the RTL against the specification after the bench first passed.
      - moderate
      - The slot table records, for each pair of slots, which became ready first, and closes are taken in that order.
      - test=order, case closes_meet (seen failing on the earlier RTL: BURST_DONE out of the order of last beats)
+   * - D3
+     - A failed payload read drops the task's PDUs whose reads were already requested, but their window charge, taken
+       at the pick, was never returned. Every failed read shrank the connection's window for good, until it stopped.
+     - serious
+     - Each dropped PDU's charge goes back to its connection's window through the window table's update stage.
+     - test=errors, eight rounds of failed reads on three connections, window 20,000 after each (seen failing on the
+       earlier RTL: 16,108 after the first round)
+   * - D4
+     - An 8 KB PDU with both digests from a scatter entry that does not start on an 8-byte boundary took 1,032
+       cycles, from an idle cycle after the header or a beat of its own for the data digest.
+     - moderate
+     - The packer takes the first data bytes beside the header digest and sends the data digest with the last data
+       beat when they fit.
+     - test=workload, one 8 KB PDU from one entry at each address modulo 8 and one from two entries (seen failing on
+       the earlier RTL: 1,032 beats, and 1,034 cycles for two entries)
+   * - D5
+     - rx_r2t_ready and rx_win_ready stayed high for up to three clk_rx edges after rst_core_n asserted, and the
+       transfers taken there were discarded.
+     - moderate
+     - Either reset clears both ready flops at once.
+     - test=resets, core resets at each quarter of the clk_rx period with valid held on both ports
+   * - D6
+     - The hand-off kept only the nominal extraction and the functional constraints, where the integration notes
+       give the slow and fast extractions and both modes.
+     - moderate
+     - make handoff writes the SPEF of each corner and one SDC for each mode.
+     - make handoff on the signed-off database
+   * - D7
+     - The SRAM address and mask pins were held only to the design's 1.5 ns transition limit, far beyond the 0.04 ns
+       range that the macros' views are characterized for.
+     - moderate
+     - A buf_8 beside each pin drives it, and the flow holds these pins to 0.06 ns.
+     - make check-sram: transition at every address and mask pin at both corners on the extracted layout
+   * - D8
+     - The SRAM read paths were timed with the typical view's 0.34 to 0.48 ns of access, not the planned 3 ns. With
+       3 ns the context macros' read data missed its capture registers in the logic region by up to 1.4 ns after
+       placement.
+     - serious
+     - The flow times the read paths with 3 ns of access, and each read data capture register is placed in front of
+       its macro's pin, so that only its output crosses the die, with a whole cycle.
+     - make check-sram (read paths) and the flow's timing at every stage

@@ -157,9 +157,10 @@ make handoff builds the views into build/handoff/ from the routed database.
    * - netlist
      - the final Verilog netlist, with scan chains and the macros as instances
    * - SPEF
-     - parasitics of the final layout at the slow and fast extraction corners
+     - parasitics of the final layout at the slow, nominal and fast extraction corners, one file each
    * - SDC
-     - the constraints of both modes, func and shift
+     - the constraints of both modes, func and shift, one file each, with the port budgets resolved against the
+       slow corner's clock arrival and without the port driving cell
 
 The kit gives the SRAM macros a typical view only, so every path through a macro in these views rests on an estimate.
 The README gives the sign-off state of the views.

@@ -37,16 +37,18 @@ The clocks are asynchronous to each other. The block is hardened as one flat lev
 
 Each domain has its own active-low reset. In each domain the reset goes through a wde_reset_sync of two flip-flops,
 which asserts at once and releases on the domain's own clock. Every flip-flop with a reset takes it from its own
-domain's synchronizer. SRAM contents and the data words of queues and FIFOs have no reset, because their valid bits,
-pointers and the task and connection flag registers say what is live. Each domain also passes its synchronized reset
-to the other through a two-flop wde_sync whose reset value means that the peer is in reset.
+domain's synchronizer. The two ready flip-flops of clk_rx also take rst_core_n straight from its pin. SRAM contents and
+the data words of queues and FIFOs have no reset, because their valid bits, pointers and the task and connection flag
+registers say what is live. Each domain also passes its synchronized reset to the other through a two-flop wde_sync
+whose reset value means that the peer is in reset.
 
 A core reset alone clears the whole clk_core domain at once: every task, connection flag, slot, queue, credit and the
-read side of both FIFOs. The clk_rx side sees the core reset through its synchronizer, lowers both ready outputs and
-clears its write pointers on its own clock. A receive reset alone clears the write side of the FIFOs at once. The core
-sees it through its synchronizer, stops reading both FIFOs and clears its read pointers on its own clock. Open tasks,
-bursts and PDUs in flight are not touched. What the host and the receive engine see is given in Napoli-WDE Ports and
-Registers, Resets.
+read side of both FIFOs. It also clears rx_r2t_ready and rx_win_ready at once, so that no R2T or update is taken while
+the core is in reset. The clk_rx side sees the core reset through its synchronizer and clears its write pointers on its
+own clock, and the readies stay low until the synchronizer shows the core out of reset. A receive reset alone clears the
+write side of the FIFOs and both ready outputs at once. The core sees it through its synchronizer, stops reading both
+FIFOs and clears its read pointers on its own clock. Open tasks, bursts and PDUs in flight are not touched. What the
+host and the receive engine see is given in Napoli-WDE Ports and Registers, Resets.
 
 The minimum length of a reset is set by the pointer clear that it must trigger in the other domain. For a receive reset,
 the core needs up to three clk_core cycles to see the reset through its two-flop synchronizer (one cycle for the first
@@ -190,9 +192,9 @@ The context bus
 ---------------
 
 The seven task and connection macros share one 32-bit bus, and a word is read or written one macro per cycle. Each
-macro latches its address on the rising edge and drives its read data after the falling edge. The read data of the
-seven macros is combined by an AND-OR chain of two-input cells along channel S, selected by a registered one-hot read
-select, and captured at the west end of the channel at the next rising edge.
+macro latches its address on the rising edge and drives its read data after the falling edge. Each macro's read data
+is captured at the next rising edge in a hold word of its own, enabled by a registered one-hot read select. The hold
+registers are placed in front of their macro's data pins, so only the hold words cross channel S, with a whole cycle.
 
 The bus is driven by a sequencer in wde_intake that runs one job at a time. A job starts only when the sequencer is
 idle, the status queue has room and the update stage of the window table is empty. When several users wait, the next
@@ -291,6 +293,13 @@ cycle is already in the window that the sum reads, so when an update and a charg
 lands two cycles after the charge. The slots of the connection stay out of the pick in the sum and apply cycles. A held
 update therefore never meets a second charge on its connection in the cycle in which it is applied, which Napoli-WDE
 Protocol Models, Decisions, requires. The slots requalify against the new window in the cycle after the apply.
+
+The charge of a PDU that the realigner drops after a failed read is returned through the same stage, as an increment
+that keeps ExpStatSN. It waits in one register for at most three cycles, because an update from the sequencer that
+meets it goes first. While it waits, the header builder offers no PDU to the realigner, so the register is always free
+for the next drop. While it waits or passes the stage, the sequencer starts no job and a burst open does not load its
+slot. The connection therefore still has its window table entry when the charge is applied, since the dropped PDU's
+slot can only close through a sequencer job.
 
 When the last read of a burst has been requested, the slot stops issuing. It closes once every PDU that it started has
 been packed and its list fetches have all returned. The data path reports a PDU as packed when its last beat enters the
@@ -433,11 +442,12 @@ their way from the walker to the queue. A list beat waits in the read data buffe
 list store.
 
 On a failed payload read the realigner zeros the failed bytes, inverts the data digest of that PDU, marks its slot
-failed, and drops every later queued PDU of the burst while taking its read data. The task's younger R2T slots wait
-behind the failed one by the open order, so they have sent nothing. The slot table stops them, they fetch and issue
-nothing, and each closes after the failed slot with R2T_REFUSED. The close of the failed slot writes the task's failed
-bit. A failed list fetch, or a list that ends early, is handled in the same way. When the list of a younger burst fails
-while an older burst of the task is still sending, the older burst finishes normally.
+failed, and drops every later queued PDU of the burst while taking its read data. The charge of each dropped PDU goes
+back to the window (see Issue loop). The task's younger R2T slots wait behind the failed one by the open order, so they
+have sent nothing. The slot table stops them, they fetch and issue nothing, and each closes after the failed slot with
+R2T_REFUSED. The close of the failed slot writes the task's failed bit. A failed list fetch, or a list that ends early,
+is handled in the same way. When the list of a younger burst fails while an older burst of the task is still sending,
+the older burst finishes normally.
 
 Walker and list store
 =====================
@@ -457,8 +467,8 @@ entry ends, 4 KB boundaries and PDU ends. Short entries therefore give one read 
 burst is covered ends the burst with LIST_ERROR.
 
 The list store drives its read data after the falling edge. The path from the macro to the walker's capture register
-has half a cycle. The entry is captured at the next rising edge with no logic in front of it, and the walker works from
-the captured entry in the following cycle. Walking every list from its first entry keeps the walker simple, at the cost
+has half a cycle. The entry is captured at the next rising edge with no logic in front of it, by registers placed in
+front of the macro's data pins, and the walker works from the captured entry in the following cycle. Walking every list from its first entry keeps the walker simple, at the cost
 of reading a long list again for each burst. With 4 KB pages an 8 KB PDU uses two entries. A region of 64 entries then
 covers 32 PDUs, and a fetch of half a region, 32 entries in 48 beats, comes every 16 PDUs or about 16,500 beats, under
 0.3% of the output.
@@ -475,8 +485,14 @@ A side never clears its pointer asynchronously because of the other side's reset
 synchronizer, stops its transfers, and clears its own pointer on its own clock. A reset does clear its own side's
 pointer at once, and that change is not a one-bit Gray step, so the other side may briefly sample a wrong pointer. The
 three-flop pointer path makes sure that the two-flop reset flag always arrives no later than any pointer change caused
-by the same reset, so the wrong value is never used. rx_r2t_ready and rx_win_ready are clk_rx register outputs, low
-while either domain is in reset as seen in clk_rx.
+by the same reset, so the wrong value is never used.
+
+rx_r2t_ready and rx_win_ready are clk_rx register outputs, and either reset clears them at once. rst_core_n clears them
+straight from its pin, because through the synchronizer the core reset reaches clk_rx two or three edges late. They rise
+again on clk_rx once the synchronizer shows both domains out of reset. The release of rst_core_n reaches the two
+flip-flops asynchronously. This is safe, because their next value stays 0 until the core is seen out of reset. When a
+ready falls just at a clk_rx edge, the port register and the write pointer may sample that edge's transfer in a changing
+state. The core is in reset by then, and the write side clears both on its own clock when it sees the reset.
 
 Sizes
 =====
@@ -557,8 +573,9 @@ Later RTL changes need a reason from a report, a review or a failing test.
 Macros
 ------
 
-The macros sit in three tiers against the east edge, 20 um apart and at least 10 um from the core edge. Every macro face
-with pins keeps at least 10 um of routing clearance.
+The macros sit in three tiers against the east edge, 40 um apart and at least 10 um from the core edge. Every macro face
+with pins keeps at least 10 um of routing clearance. Most address pins lie on a macro's west face, so the 20 um between
+the clearances of two macros holds rows for the buffers that drive those pins (see SRAM pin drive).
 
 .. list-table::
    :header-rows: 1
@@ -573,23 +590,33 @@ with pins keeps at least 10 um of routing clearance.
      - L0, L1, L2
      - R0
      - south, channel N
-     - 2,089 um
+     - 2,129 um
    * - middle
      - T4, C0, C1
      - R0
      - south, channel S
-     - 1,479 um
+     - 1,519 um
    * - south, along the south edge
      - T0, T1, T2, T3
      - MX
      - north, channel S
-     - 1,979 um
+     - 2,039 um
 
 The list macros are 416.5 um high and the context macros 397.5 um. Channel N, about 400 um high, lies between the north
 and middle tiers and faces the list store. It carries the crossing stage to the PDU port. Channel S, about 300 um high,
 lies between the middle and south tiers and faces all seven context macros, and the context bus runs along it. The logic
 region is about 800 um wide beside the north tier, 1,400 um beside the middle tier and 900 um beside the south tier, and
 includes the west ends of both channels.
+
+SRAM pin drive
+--------------
+
+The kit's SRAM views are characterized for at most 0.04 ns of transition on the address and write-mask inputs, and
+their setup and hold tables stop there. Each addr0 and wmask0 pin is therefore driven by its own buf_8, placed just
+outside the macro's 10 um clearance in line with the pin and fixed there, with nothing else on the short net between
+them. At the slow corner such a buffer still gives about 0.05 ns, so the flow holds these pins to 0.06 ns at both
+corners, and the sign-off configuration lists the remainder above 0.04 ns with its measured figure. The addr1 pins of
+the unused second port are tied to a constant.
 
 Pins
 ----
@@ -771,11 +798,12 @@ Main sizes and margins
      - The list store drives its data after the falling edge at 6.4 ns. The capture register at the next rising edge
        needs 0.4 ns for setup uncertainty and about 0.2 ns for setup, which leaves 5.8 ns for access and wire. The kit's
        view gives about 0.5 ns of access, but it is a typical view only, and the gate-level model puts the read 3 ns
-       after the falling edge. We plan with 3 ns, which leaves 2.8 ns for buffered wire to the capture register and no
-       logic. These SRAM figures are estimates.
+       after the falling edge. We plan with 3 ns, which leaves 2.8 ns for the wire to the capture register and no
+       logic, so the capture registers stand in front of the macro. These SRAM figures are estimates.
    * - context bus read
-     - The same half cycle of 5.8 ns, less the 3 ns access estimate, leaves 2.8 ns for the AND-OR chain of at most seven
-       two-input stages and about 1.5 mm of channel S. This figure is an estimate for the same reason.
+     - The same half cycle of 5.8 ns, less the 3 ns access estimate, leaves 2.8 ns for the hold word's enable gates
+       and the short wire to its registers in front of the macro. About 1.5 mm of channel S would take most of it, so
+       the hold words cross the channel in the next cycle. This figure is an estimate for the same reason.
    * - east skid depth
      - The credit loop is six cycles: the send decision at the west end, the crossing register, the skid write, the
        credit register at the east end, the credit register at the west end, and the updated credit count. Six entries
@@ -841,7 +869,8 @@ for byte with the model. Its runs are these.
        packets, and unsolicited data beyond the EDTL
    * - test=resets
      - each reset alone and both together in mid-traffic, at the minimum length, from a random state, in each cycle of a
-       transfer between the clocks, and an access in the first cycle after each reset
+       transfer between the clocks, an access in the first cycle after each reset, and core resets at eight phases
+       of clk_rx with both rx ports presenting
    * - test=headers
      - every BHS field, the digests and the pad against the model
    * - test=random

@@ -10,7 +10,7 @@
 source [file dirname [info script]]/setup.tcl
 load_design $flow_dir/5_2_droute.odb
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_constraints
 file mkdir $flow_dir/reports
 set_routing_layers -signal met1-met4 -clock met3-met4
 read_guides $flow_dir/5_route.guide

@@ -1,10 +1,11 @@
 # Napoli-WDE: clock tree, routing, final views, GDS, ECO and hand-off
 
-.PHONY: cts route final gds eco handoff check-hold check-hold-failing
+.PHONY: cts route final gds eco handoff check-hold check-hold-failing check-sram
 
-# The sixth ECO pass's database and GDS, after its antenna stage, are the ones that sign-off reads
-# (signoff/napoli_wde.toml, [files]).
-SIGNOFF_STAGE := 12_eco_ant
+# The database and GDS that sign-off reads (signoff/napoli_wde.toml, [files]): the last stage of
+# the ECO chain below, or the final database while the chain is empty.
+ECO_CHAIN :=
+SIGNOFF_STAGE := $(if $(ECO_CHAIN),$(word 2,$(subst >, ,$(lastword $(ECO_CHAIN)))),6_final)
 
 # Detailed routing starts only when global routing leaves timing at least this close. The antenna
 # diodes load the long nets (0.3 ns of setup on the frozen netlist), so route.tcl repairs once more
@@ -89,40 +90,16 @@ gds: $(FLOW_DIR)/6_final.gds
 $(FLOW_DIR)/%.gds: $(FLOW_DIR)/%.def $(FLOW_DIR)/klayout.lyt $(KIT_GDS) | $(LOGS)
 	$(PYTHON_EXE) -c "$$stream_gds" $< $@ $(FLOW_DIR)/klayout.lyt napoli_wde $(KIT_GDS) 2>&1 | tee $(LOGS)/$*_gds.log
 
-# ECO on the routed database, from a list of fixes and repairs; a second pass repairs on the first
-# one's extraction, with its own list, and a third on the second's
-ECO_LIST ?= eco/fixes.txt
-ECO_LIST_2 ?= eco/fixes_2.txt
-ECO_LIST_3 ?= eco/fixes_3.txt
-ECO_LIST_4 ?= eco/fixes_4.txt
-ECO_LIST_5 ?= eco/fixes_5.txt
-ECO_LIST_6 ?= eco/fixes_6.txt
+# ECO on the routed database: each stage reads a list of fixes and repairs (flow/eco.tcl) and may
+# end with antenna rounds. ECO_CHAIN holds the stages in order, each as FROM>TO>LIST>ANTENNA_ROUNDS.
+# The lists in eco/ belong to the layout of commit bbb07ac, whose instance names they use; that
+# commit's chain runs them, and this layout's chain does not.
 eco: $(FLOW_DIR)/$(SIGNOFF_STAGE).gds
-# One rule a stage: the stage that it writes, the stage that it starts from, its list, its antenna rounds.
 define eco_pass
 $$(FLOW_DIR)/$(1).odb $$(FLOW_DIR)/$(1).def $$(FLOW_DIR)/$(1).v &: $$(call hashes,flow/eco.tcl flow/reroute.tcl $$(FLOW_DIR)/$(2).odb $(3) $$(CELLS_DIR)/approved.txt) $$(STAGE_INPUTS) $$(SDC_INPUTS) | $$(LOGS)
 	ECO_FROM=$(2) ECO_TO=$(1) ECO_LIST=$(3) ECO_ANTENNA_ROUNDS=$(4) $$(OPENROAD) flow/eco.tcl 2>&1 | tee $$(LOGS)/$(1).log
 	grep '^eco:' $$(LOGS)/$(1).log
 endef
-# From the third pass on, a pass is two or three stages: its edits and their route (N_eco_route),
-# then its antenna rounds, one a stage, from eco/antenna.txt (no fixes), the last of which writes
-# N_eco. Each detailed route of a pass over the arbiter's crowded routing took one to three hours
-# in a clean rebuild, so a pass with its antenna round in one stage ran past six hours; split, a
-# restart loses at most one route. The third and fourth passes end with one antenna round (40 nets
-# broke a rule after the second pass), the fifth with two (one net kept a ratio of 404.64 after the
-# fourth pass's single round). The sixth pass ends with one: its route stage left one net over a
-# ratio and its antenna stage none, with no slew, capacitance, setup or hold miss, so a second
-# round would place nothing. Each antenna stage also reroutes nothing once on loading (28 minutes at
-# 6 threads: the router's pass over the whole die, pin access and the extraction).
-ANTENNA_LIST := eco/antenna.txt
-# Each stage as FROM>TO>LIST>ANTENNA_ROUNDS, in order.
-ECO_CHAIN := \
-	6_final>7_eco>$(ECO_LIST)>0 \
-	7_eco>8_eco>$(ECO_LIST_2)>0 \
-	8_eco>9_eco_route>$(ECO_LIST_3)>0 9_eco_route>9_eco>$(ANTENNA_LIST)>1 \
-	9_eco>10_eco_route>$(ECO_LIST_4)>0 10_eco_route>10_eco>$(ANTENNA_LIST)>1 \
-	10_eco>11_eco_route>$(ECO_LIST_5)>0 11_eco_route>11_eco_ant>$(ANTENNA_LIST)>1 11_eco_ant>11_eco>$(ANTENNA_LIST)>1 \
-	11_eco>12_eco_route>$(ECO_LIST_6)>0 12_eco_route>12_eco_ant>$(ANTENNA_LIST)>1
 eco_field = $(word $(1),$(subst >, ,$(2)))
 $(foreach link,$(ECO_CHAIN),$(eval $(call eco_pass,$(call eco_field,2,$(link)),$(call eco_field,1,$(link)),$(call eco_field,3,$(link)),$(call eco_field,4,$(link)))))
 # every ECO stage, each of whose netlists the approved-cell check reads
@@ -138,6 +115,8 @@ $(HANDOFF_DIR)/napoli_wde.gds: $(call hashes,flow/handoff.tcl $(FLOW_DIR)/$(HAND
 	    HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(FLOW_DIR)/$(HANDOFF_STAGE).odb HANDOFF_CORNER=$$corner \
 	        $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(LOGS)/handoff_$$corner.log; \
 	done
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(FLOW_DIR)/$(HANDOFF_STAGE).odb HANDOFF_CORNER=ss HANDOFF_MODE=shift \
+	    $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(LOGS)/handoff_shift.log
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(FLOW_DIR)/$(HANDOFF_STAGE).odb HANDOFF_CORNER=views \
 	    $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(LOGS)/handoff_views.log
 	cp $(FLOW_DIR)/$(HANDOFF_STAGE).gds $@
@@ -151,3 +130,10 @@ check-hold: $(HOLD_DB) | $(LOGS)
 	    $(OPENROAD) scripts/check_hold_buffers.tcl 2>&1 | tee $(LOGS)/check_hold.log
 check-hold-failing: $(HOLD_DB) | $(LOGS)
 	! $(MAKE) --no-print-directory check-hold HOLD_LIMIT_PCT=0.01
+
+# SRAM address and mask pin drive and read paths with the planned access, at ss and ff.
+# SRAM_PIN_LIMIT_NS=0.01 shows the check failing.
+SRAM_DB ?= $(FLOW_DIR)/$(SIGNOFF_STAGE).odb
+check-sram: $(SRAM_DB) | $(LOGS)
+	CHECK_DB=$(SRAM_DB) $(if $(SRAM_PIN_LIMIT_NS),SRAM_PIN_LIMIT_NS=$(SRAM_PIN_LIMIT_NS)) \
+	    $(OPENROAD) scripts/check_sram.tcl 2>&1 | tee $(LOGS)/check_sram.log

@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 load_design $flow_dir/3_place.odb
-read_sdc $sdc_file
+read_constraints
 set block [ord::get_db_block]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 

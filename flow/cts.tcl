@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 load_design $flow_dir/4_1_gates.odb
-read_sdc $sdc_file
+read_constraints
 set block [ord::get_db_block]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
@@ -276,7 +276,7 @@ close $report
 
 # Port budgets follow the built tree, so the constraints are read again.
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_constraints
 estimate_parasitics -placement
 
 proc report_slack {stage} {

@@ -32,7 +32,7 @@ set from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "6_final"}]
 set to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "7_eco"}]
 load_design $flow_dir/$from.odb
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_constraints
 set block [ord::get_db_block]
 set approved [split [string trim [read [open $::env(CELLS_DIR)/approved.txt]]] \n]
 

@@ -3,7 +3,7 @@
 source [file dirname [info script]]/setup.tcl
 load_design $flow_dir/5_route.odb
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_constraints
 
 global_connect
 write_db $flow_dir/6_final.odb

@@ -13,15 +13,14 @@ foreach inst [$block getInsts] {
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
 }
-set utilization 0.46
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
 
-# Outline 1.5 to 1, long west to east, on the row and site grid. The margin outside the core
-# keeps routing room beside the macros, which sit flush with the core edge.
+# The outline was fixed at RTL freeze: 46% starting utilization of the frozen netlist, 1.5 to 1,
+# long west to east, on the row and site grid. Later RTL changes keep it. The margin outside the
+# core keeps routing room beside the macros, which sit flush with the core edge.
 set site_width 0.46
 set row_height 2.72
-set core_width [expr {round(sqrt(1.5 * $core_area) / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
+set core_width [expr {6681 * $site_width}]
+set core_height [expr {753 * $row_height}]
 set margin_x [expr {33 * $site_width}]
 set margin_y [expr {5 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -79,9 +78,10 @@ set tiers [list \
     [list [expr {$middle_top - $context_height}] R0 {T4 C0 C1}] \
     [list [expr {$south_top - $context_height}] MX {T0 T1 T2 T3}]]
 
-# Each tier ends at the east edge of the core, with 30 um between macros: 10 um of halo on
-# each side for the port pins there and 10 um that no row reaches.
-set macro_gap 30.0
+# Each tier ends at the east edge of the core, with 40 um between macros: 10 um of halo on each
+# side for the port pins there, and between them a 20 um strip of rows for the buffers of the
+# eastern macro's address pins, which lie on its west face.
+set macro_gap 40.0
 set halo 10.0
 set track 0.92
 foreach tier $tiers {

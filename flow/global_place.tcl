@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 load_design $flow_dir/2_floorplan.odb
-read_sdc $sdc_file
+read_constraints
 
 # A tie cell beside some cells breaks the kit's npc.2 rule, so it keeps a site clear on each side.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 load_design $flow_dir/3_place.odb
-read_sdc $sdc_file
+read_constraints
 
 # Signals stay on met1 to met4; met5 carries power only.
 set_routing_layers -signal met1-met4 -clock met3-met4

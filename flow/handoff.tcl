@@ -1,5 +1,5 @@
-# Hand-off views of the routed block. Each run writes one corner's timing model (HANDOFF_CORNER
-# ss, tt or ff), with only that corner loaded, or the corner-free views (HANDOFF_CORNER views).
+# Hand-off views of the routed block. Each run loads one corner (HANDOFF_CORNER ss, tt or ff) and
+# writes its parasitics and timing model, or writes the corner-free views (HANDOFF_CORNER views).
 
 set handoff_dir $::env(HANDOFF_DIR)
 set corner $::env(HANDOFF_CORNER)
@@ -39,22 +39,22 @@ set handle [open $sdc_copy w]
 puts $handle $constraints
 close $handle
 
-set ::env(SIGNOFF_MODE) func
+# A shift session writes only that mode's constraints, resolved at the slow corner like func's.
+set mode [expr {[info exists ::env(HANDOFF_MODE)] ? $::env(HANDOFF_MODE) : "func"}]
+set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
-write_spef $handoff_dir/napoli_wde_$corner.spef
-read_spef $handoff_dir/napoli_wde_$corner.spef
+set spef $handoff_dir/napoli_wde_$corner.spef
+if {$mode ne "func"} { set spef $handoff_dir/napoli_wde_${corner}_$mode.spef }
+write_spef $spef
+read_spef $spef
+if {$mode ne "func"} { file delete $spef }
 read_sdc $sdc_copy
-
-write_timing_model -library_name napoli_wde_$corner -cell_name napoli_wde $handoff_dir/napoli_wde_$corner.lib
-
-# The typical session also gives the nominal parasitics and the constraints as resolved.
-if {$corner eq "tt"} {
-    file rename -force $handoff_dir/napoli_wde_tt.spef $handoff_dir/napoli_wde.spef
-    write_sdc -no_timestamp $handoff_dir/napoli_wde.sdc
-} else {
-    file delete $handoff_dir/napoli_wde_$corner.spef
-}
 file delete $sdc_copy
-puts "handoff: $corner timing model written"
+
+if {$corner eq "ss"} { write_sdc -no_timestamp $handoff_dir/napoli_wde_$mode.sdc }
+if {$mode eq "func"} {
+    write_timing_model -library_name napoli_wde_$corner -cell_name napoli_wde $handoff_dir/napoli_wde_$corner.lib
+}
+puts "handoff: $corner views of $mode mode written"

@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 load_design $flow_dir/3_1_gplace.odb
-read_sdc $sdc_file
+read_constraints
 estimate_parasitics -placement
 
 # Every port that switches gets its own buffer. The test pins are held by case analysis, which
@@ -18,10 +18,14 @@ foreach port {test_mode scan_en} {
         -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
 
+source [file dirname [info script]]/sram_pins.tcl
+source [file dirname [info script]]/sram_capture.tcl
+estimate_parasitics -placement
 repair_design
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
+fix_sram_pin_buffers
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -3,7 +3,7 @@
 source [file dirname [info script]]/setup.tcl
 load_design $flow_dir/4_cts.odb
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_constraints
 file mkdir $flow_dir/reports
 
 # Signals stay on met1 to met4; met5 carries power only. The adjustments are those of the placed

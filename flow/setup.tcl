@@ -36,3 +36,24 @@ proc load_design {path} {
     source $::env(CELLS_DIR)/dont_use.tcl
     source $::platform_dir/setRC.tcl
 }
+
+# The SRAMs' typical view gives 0.34 to 0.48 ns from the falling clock edge to read data, but the
+# read paths are planned with 3 ns of access, so the flow times and repairs them with that.
+set sram_access_ns 3.0
+proc read_constraints {} {
+    read_sdc $::sdc_file
+    set arcs 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set clock [get_pins [list [$inst getName]/clk0]]
+        foreach iterm [$inst getITerms] {
+            if {![string match dout0* [[$iterm getMTerm] getName]]} continue
+            set data [get_pins [list [$inst getName]/[[$iterm getMTerm] getName]]]
+            foreach scene {ss ff} {
+                set_assigned_delay -cell -max -scene $scene -from $clock -to $data $::sram_access_ns
+            }
+            incr arcs
+        }
+    }
+    if {$arcs != 320} { error "expected 320 SRAM read data arcs, found $arcs" }
+}

@@ -60,7 +60,7 @@ for chain, length in lengths.items():
         fail(f"chain {chain} is reported empty")
 
 # netlist: the final one when it exists, else written from the placed database
-netlist = arguments.netlist or os.path.join(arguments.flow_dir, "12_eco_ant.v")
+netlist = arguments.netlist or os.path.join(arguments.flow_dir, "6_final.v")
 if arguments.netlist and not os.path.exists(netlist):
     fail(f"no netlist {netlist}")
 if not os.path.exists(netlist):

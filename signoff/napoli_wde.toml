@@ -3,10 +3,10 @@ include = "signoff/napoli_wde.limits.toml"
 design = "design.json"
 patience = 4
 
-# The stage whose database and GDS are judged: the ECO stage that the flow ends with, the sixth
-# pass's antenna stage. -D stage=6_final judges the final database before the ECO.
+# The stage whose database and GDS are judged: the final database, which make signoff passes as
+# SIGNOFF_STAGE, the last ECO stage when the flow has one.
 [vars]
-stage = "12_eco_ant"
+stage = "6_final"
 
 [files]
 synth = "build/flow/1_synth.v"
@@ -40,11 +40,16 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
-# The SRAM views limit the address and write-mask inputs to a 0.04 ns transition, which no approved
-# cell can drive over a macro pin's wire; they are held to the constraints' 1.5 ns limit instead.
+# The SRAM views are characterized for at most 0.04 ns of transition on the address and mask inputs.
+# Each addr0 and wmask0 pin is driven by a buf_8 beside the macro, which the flow and make
+# check-sram hold to 0.06 ns at both corners; at ss such a buffer still gives more than 0.04 ns.
 [[timing.macro_pin]]
-name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
-reason = "SRAM input transition limit of 0.04 ns in the kit's views, below what any approved driver gives"
+name = ["*.u_macro/addr0*", "*.u_macro/wmask0*"]
+reason = "a buf_8 beside each pin gives about 0.05 ns at ss, above the view's characterized 0.04 ns; held to 0.06 ns at ss and ff by make check-sram"
+
+[[timing.macro_pin]]
+name = ["*.u_macro/addr1*"]
+reason = "address of the unused second port, tied to a constant"
 
 [power]
 mode = "func"
@@ -102,6 +107,12 @@ stage = "layout"
 reason = "scan chains are stitched by placement, so the RTL only ties the scan outputs low"
 
 # clock domain crossings
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+to = ["u_r2t_cdc.in_ready", "u_win_cdc.in_ready"]
+reason = "asynchronous clear of the two clk_rx ready flops, whose D stays 0 until core_up_rx shows the core out of reset, so the release of the clear cannot set them"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
