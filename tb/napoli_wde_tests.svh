@@ -1354,6 +1354,22 @@
     wait_quiet(50000, "offsets near 2^32");
     check_connections(0, 3);
     close_all();
+
+    // short PDUs with data digest
+    //
+    // The tail sits in one read beat behind a full PDU, so its data is in the realigner before its header ends and
+    // joins the header with the digest right behind it.
+    for (int k = 0; k < 4; k++) begin
+      bit [31:0] itt = new_itt();
+      int tail = 4 - k;
+      random_entries(4096 + tail, 4096 + tail, 4096 + tail, 8 - tail);
+      make_task(itt, 2, 40 + k);
+      wait_descriptors();
+      whole_burst(itt, 2, 4096 + tail);
+      wait_quiet(20000, "short last PDU with the data digest");
+      close_all();
+    end
+    check_connections(2, 2);
   endtask
 
   // random traffic with stalls on every port
