@@ -26,7 +26,7 @@ repair_design
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental
 
 # Antenna diodes go in against the global routes, with a 30% margin on the ratios.
@@ -40,7 +40,7 @@ repair_design
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental
 check_placement -verbose
 

@@ -57,3 +57,13 @@ proc read_constraints {} {
     }
     if {$arcs != 320} { error "expected 320 SRAM read data arcs, found $arcs" }
 }
+
+# A repair buffer that lands over the middle of a wide macro lies farther from any row than the
+# legalizer's default search (500 sites, 100 rows), which then stops the stage; such a cell is
+# searched for again over a wider window.
+proc legalize {} {
+    if {[catch {detailed_placement} message]} {
+        puts "legalize: $message, searching again over 2,000 sites and 300 rows"
+        detailed_placement -max_displacement {2000 300}
+    }
+}
