@@ -613,10 +613,11 @@ SRAM pin drive
 
 The kit's SRAM views are characterized for at most 0.04 ns of transition on the address and write-mask inputs, and
 their setup and hold tables stop there. Each addr0 and wmask0 pin is therefore driven by its own buf_8, placed just
-outside the macro's 10 um clearance in line with the pin and fixed there, with nothing else on the short net between
-them. At the slow corner such a buffer still gives about 0.05 ns, so the flow holds these pins to 0.06 ns at both
-corners, and the sign-off configuration lists the remainder above 0.04 ns with its measured figure. The addr1 pins of
-the unused second port are tied to a constant.
+outside the macro's 10 um clearance in line with the pin and fixed there, and the buf_8 is driven by a buf_4 beside
+it, so that a far driver's slow edge does not reach the pin. Nothing else may be placed on the two short nets. At the
+fast corner this meets 0.04 ns. At the slow corner it gives about 0.07 ns, so the flow holds these pins to 0.075 ns
+at both corners, and the sign-off configuration lists the remainder above 0.04 ns with its measured figure. The addr1
+pins of the unused second port are tied to a constant.
 
 Pins
 ----

@@ -2,11 +2,14 @@
 #
 # The macros' views are characterized for at most 0.04 ns of transition on these pins, and a driver
 # across the die gives far more. Each pin therefore gets its own buffer, placed just outside the
-# macro's halo in line with the pin, and nothing may be inserted on the short net between them. The
-# buffer itself stays free, since repair buffers its input net.
+# macro's halo in line with the pin, and nothing may be inserted on the short net between them. A
+# far driver left that buffer's input at up to 0.84 ns and the pin at up to 0.085 ns at ss, so a
+# second buffer beside the first drives it over a short net of its own (0.069 ns at ss). The
+# second buffer's input net stays free, for repair to buffer.
 # Sourced by place.tcl before its electrical repair; fix_sram_pin_buffers runs after legalization.
 
 set sram_pin_buffer sky130_fd_sc_hd__buf_8
+set sram_pin_driver sky130_fd_sc_hd__buf_4
 set sram_pin_halo 10.0
 set sram_pin_buffers {}
 
@@ -33,10 +36,13 @@ foreach inst [$block getInsts] {
         if {$nearest > 2.0} { error "[$inst getName]/$pin lies on no west, south or north edge" }
         if {$to_west == $nearest} {
             set location [list [expr {$x - $sram_pin_halo - $buffer_width - 0.5}] [expr {$y - $row_height / 2}]]
+            set driver_location [list [expr {[lindex $location 0] - $buffer_width - 0.5}] [lindex $location 1]]
         } elseif {$to_south == $nearest} {
             set location [list [expr {$x - $buffer_width / 2}] [expr {$y - $sram_pin_halo - $row_height - 0.5}]]
+            set driver_location [list [lindex $location 0] [expr {[lindex $location 1] - $row_height}]]
         } else {
             set location [list [expr {$x - $buffer_width / 2}] [expr {$y + $sram_pin_halo + 0.5}]]
+            set driver_location [list [lindex $location 0] [expr {[lindex $location 1] + $row_height}]]
         }
 
         set name [string map {. _} [$inst getName]]_${bus}_$bit
@@ -46,12 +52,18 @@ foreach inst [$block getInsts] {
         if {[$iterm getNet] ne $driven} { error "[$inst getName]/$pin: not on its new buffer's net" }
         set_dont_touch [get_nets [list [$driven getName]]]
         lappend sram_pin_buffers $buffer
+
+        set driver [get_full_name [insert_buffer -buffer_cell $sram_pin_driver -location $driver_location \
+            -load_pins [get_pins [list $buffer/A]] -buffer_name ${name}_driver -net_name ${name}_drive]]
+        set drive_net [[[$block findInst $driver] findITerm X] getNet]
+        set_dont_touch [get_nets [list [$drive_net getName]]]
+        lappend sram_pin_buffers $driver
     }
 }
-if {[llength $sram_pin_buffers] != 10 * 4 + 7 * 8 + 3 * 9} {
-    error "expected 123 SRAM pin buffers, inserted [llength $sram_pin_buffers]"
+if {[llength $sram_pin_buffers] != 2 * (10 * 4 + 7 * 8 + 3 * 9)} {
+    error "expected 123 SRAM pins with two buffers each, inserted [llength $sram_pin_buffers]"
 }
-puts "sram pins: [llength $sram_pin_buffers] address and mask pins buffered with $sram_pin_buffer"
+puts "sram pins: 123 address and mask pins buffered with $sram_pin_buffer, each driven by a $sram_pin_driver"
 
 proc fix_sram_pin_buffers {} {
     set block [ord::get_db_block]
@@ -69,5 +81,5 @@ proc fix_sram_pin_buffers {} {
             set farthest [expr {max($farthest, [ord::dbu_to_microns $distance])}]
         }
     }
-    puts [format "sram pins: buffers fixed, the farthest %.1f um from its pin" $farthest]
+    puts [format "sram pins: buffers fixed, the farthest %.1f um from its load" $farthest]
 }

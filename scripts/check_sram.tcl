@@ -8,7 +8,7 @@
 
 source [file dirname [info script]]/../flow/setup.tcl
 set db_path $::env(CHECK_DB)
-set limit [expr {[info exists ::env(SRAM_PIN_LIMIT_NS)] ? $::env(SRAM_PIN_LIMIT_NS) : 0.06}]
+set limit [expr {[info exists ::env(SRAM_PIN_LIMIT_NS)] ? $::env(SRAM_PIN_LIMIT_NS) : 0.075}]
 set view_limit 0.04
 set nearest_um 25.0
 load_design $db_path

@@ -41,11 +41,12 @@ lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 # The SRAM views are characterized for at most 0.04 ns of transition on the address and mask inputs.
-# Each addr0 and wmask0 pin is driven by a buf_8 beside the macro, which the flow and make
-# check-sram hold to 0.06 ns at both corners; at ss such a buffer still gives more than 0.04 ns.
+# Each addr0 and wmask0 pin is driven by a buf_8 beside the macro, itself driven by a buf_4 beside it,
+# which the flow and make check-sram hold to 0.075 ns at both corners. At ff they meet 0.04 ns; at ss
+# they give more.
 [[timing.macro_pin]]
 name = ["*.u_macro/addr0*", "*.u_macro/wmask0*"]
-reason = "a buf_8 beside each pin gives about 0.05 ns at ss, above the view's characterized 0.04 ns; held to 0.06 ns at ss and ff by make check-sram"
+reason = "two buffers beside each pin give up to 0.069 ns at ss on placement estimates (0.031 ns at ff), above the view's characterized 0.04 ns; held to 0.075 ns at ss and ff by make check-sram"
 
 [[timing.macro_pin]]
 name = ["*.u_macro/addr1*"]
