@@ -9,8 +9,10 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # The logic fills about a quarter of the free rows. At a target density of 0.60 it packed into one
 # block west of the middle tier, and global routing overflowed by 21,000 there, so the target is
-# lowered to spread it over the logic region and the channel ends.
-global_placement -timing_driven -density 0.45
+# lowered to spread it over the logic region and the channel ends. Global route still overflowed
+# by 101 around the arbiter's window entries, so the placer also inflates cells by its own
+# congestion estimate, which brought the overflow to 71.
+global_placement -timing_driven -routability_driven -density 0.45
 
 source [file dirname [info script]]/scan_stitch.tcl
 
