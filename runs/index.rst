@@ -227,3 +227,33 @@ uncertainty; placed figures use estimated wires and ideal clocks. A dash means t
      - 0 router violations; 0 antenna nets; SIGNOFF PASS, 28 checks, DRC with density and LVS among them
      - 1,035,460 (sign-off)
      - route.rst, signoff.csv
+   * - frozen netlist with the flow of 4a41f62 (trial of the SRAM read capture and pin buffers, old 30 um spacing)
+     - df32996
+     - global route repair (stopped in legalization)
+     - -1.367 placed before the capture move, +0.465 after; +0.143 after the tree; -1.544 to +0.044 on the global routes
+     - -73.3 placed before the move, 0 after
+     - +0.045 (tree, ff)
+     - 0
+     - -
+     - -
+     - sram_paths.rst
+   * - new layout, make signoff from an empty build folder (flow of 4a41f62), route stage again with 2f6916d
+     - c46ebdf
+     - global route and repair
+     - -0.387 placed; +0.081 after the tree; -3.404 to -0.455 on the global routes
+     - -1.127 placed; -6.8 after repair on the global routes
+     - +0.041 (tree, ff); +0.043 (global routes)
+     - 101
+     - -
+     - 3,242,276 with the macros, after the tree
+     - layout_c46ebdf.rst
+   * - new layout, routability-driven global placement (trial, flow of 7399440 with that one change)
+     - c46ebdf
+     - global route
+     - -0.494 placed; +0.053 after the tree
+     - -1.172 placed
+     - +0.038 (tree, ff)
+     - 71
+     - -
+     - -
+     - layout_c46ebdf.rst

@@ -6,102 +6,94 @@ host memory and sends Data-Out PDUs (RFC 7143, section 11.7) with header and dat
 each PDU to its connection's TCP send window. It is one flat block in sky130_fd_sc_hd, restricted to the fab's
 yield-approved cell subset, at 78.125 MHz, with ten OpenRAM SRAM macros from the kit.
 
-![Sixth ECO pass's antenna stage (12_eco_ant), clean rebuild, flow of commit 9727333: logic in the west region, SRAM tiers against the east edge](runs/final_9727333.png)
+![Placement of the new layout, RTL c46ebdf and flow of commit 4a41f62: logic in the west region, SRAM tiers against the east edge, read data capture registers in front of the macros](runs/place_c46ebdf.png)
+
+The earlier layout (RTL df32996), signed off after six ECO passes with the flow of commit 9727333, is pictured in
+runs/final_9727333.png.
 
 ## Status
 
-The RTL is complete at full size with all ten macros, the testbench passes on it, and the RTL is frozen at commit
-df32996 with the outline that 46% starting utilization gives for its netlist (Napoli-WDE Specification, Outline).
-`make signoff SIGNOFF_ARGS=--record` on a clean rebuild with the committed scripts (flow of 9727333) ends
-**SIGNOFF PASS**: the command judged the sixth ECO pass's antenna stage (12_eco_ant) and passed 28 checks, DRC
-with the kit's density deck and LVS among them, with setup +0.096 ns at ss and hold +0.051 ns at ff in both
-modes; lock, which was not applicable in that run's folder, passes on its own in the repository. runs/signoff.csv
-is from that run. The rebuild started from an empty build folder, repeats every stage up to the final database
-(6_final) byte for byte with the earlier build, and ran the six ECO passes (eleven stages) with make in several
-sittings; a stage that was stopped was started again from its beginning. The first ECO pass ran at make's 8
-threads and the later stages at 14 (NUM_THREADS=14); detailed route gave equal databases at 7 and 8 threads, and
-one run at a single thread count from end to end has not been made (runs/route.rst).
-signoff/pending lists only the cell count against the plan. Figures below come from the RTL of commit df32996
-(placement run 4 in runs/placement.rst) unless a row names another run.
+The block is **not signed off** at its present RTL and flow. Three RTL defects found against the requirements were
+mended at commit c46ebdf, each with a bench test that failed before: the window charge of a PDU dropped after a
+failed read is returned, an 8 KB PDU with both digests takes 1,031 cycles from a scatter entry at any host address,
+and rx_r2t_ready and rx_win_ready fall at once when rst_core_n asserts. The flow of commit 4a41f62 times the SRAM
+read paths with the planned 3 ns of access and places each read data capture register in front of its macro, drives
+every SRAM address and mask pin from a buffer beside the macro, and writes the hand-off SPEF of each corner and the
+SDC of each mode. A new layout of that RTL with that flow reached global route, where it overflows and misses setup (see Open);
+detailed routing, sign-off and the hand-off views of it are still to run.
+
+The last signed-off layout is of the RTL before these changes (frozen at df32996): `make signoff
+SIGNOFF_ARGS=--record` on a clean rebuild with the flow of commit 9727333 ended SIGNOFF PASS with 28 checks, setup
++0.096 ns at ss and hold +0.051 ns at ff, after six ECO passes on the routed database (runs/route.rst,
+runs/signoff.csv and runs/final_9727333.png are from that run). Its ECO lists (eco/fixes.txt to fixes_6.txt and
+eco/antenna.txt) name instances of that layout, so they run at commit bbb07ac and are no longer part of the build.
+The sign-off limits now plan 36,000 standard cells, and the synthesized netlist has 93,315, which the size check
+fails (signoff/pending). Figures below come from the frozen RTL (placement run 4 in runs/placement.rst) unless a row
+names another run.
 
 Closed:
 - specification, interface, integration notes and review table (doc/), with the two Murphi models (`make model`)
-- bench of twelve runs against a reference model, with mutants (29 of 30 and 18 of 20 caught) and coverage
-  (99.8% of lines, 99.3% of branches) in `make ci`
+- bench of twelve runs against a reference model, with mutants (29 of 30 and 18 of 20 caught on the RTL of
+  c46ebdf, the three survivors shown equivalent) and coverage (99.8% of lines, 99.3% of branches) in `make ci`
+- the window charge of dropped PDUs, the 8 KB PDU at unaligned addresses and the rx readies in a core reset
+  (Napoli-WDE Design Review, D3 to D5), each with a test that failed on the earlier RTL
 - approved cell list derived at build time, SDC for func and shift, early sign-off of the placed database passing
-  lock, sdc, constrained, exceptions and taps in both modes
-- finding R1: global route of the 0.45-density floorplan converges with no overflow (placement run 3)
+  constrained, exceptions, sdc and taps in both modes (new layout, flow of 4a41f62)
 - the four-state reset check on the RTL and the synthesized netlist; scan shift through all eight chains on the
-  placed netlist
-- RTL freeze, with the outline stated in the specification and held by goals in signoff/napoli_wde.toml
-- `make signoff SIGNOFF_ARGS=--record` on the clean rebuild (flow of 9727333): SIGNOFF PASS with all 28 checks
-  that apply in that run, among them slack (worst setup +0.096 ns, at ss; hold +0.051 ns at ff; both modes, every
-  corner), electrical, antenna, gate simulation, equivalence, RTL match, crossings, placement, macros, grid,
-  routing, power, IR drop, DRC with the kit's density deck, LVS, parasitics, sdc, constrained, exceptions and
-  clocks with the port skew window (runs/route.rst, runs/signoff.csv); lock passes in a run of its own in the
-  repository. The recorded build's sixth pass had passed 29 checks (lock included) in a whole run without density
-- the project's own checks in the same make signoff: approved cells only in the synthesized, final and all eleven
-  ECO netlists and the signed-off database, floorplan, hold buffers against 8% of the standard-cell area, scan
-  shift through all eight chains on the signed-off netlist, and four-state reset on the RTL and the synthesized
-  netlist (figures in runs/route.rst)
-- metal density: the kit's density deck, which bounds each metal from above over the whole die and has no minimum,
-  passes in the whole run above; no metal fill is needed for it, and none is inserted
-- hand-off views (`make handoff`, flow/handoff.tcl): netlist, abstract LEF, SDC, SPEF, GDS, and one timing model
-  for each of ss, tt and ff, each written in a session with only that corner loaded; written from the recorded
-  build's sixth pass, not yet from the signed-off rebuild (see Open)
+  placed netlist; the floorplan check on the new layout's placement (all chains, halo, 40 um macro spacing)
+- SRAM read paths with 3 ns of access meet setup after placement of the new layout (+1.11 to +2.26 ns at ss,
+  estimated wires, runs/sram_paths.rst); on the frozen netlist they had missed by up to 1.37 ns
+- the outline frozen at RTL freeze, now fixed in the floorplan script, held by goals in signoff/napoli_wde.toml
 
 Open:
-- the signed-off rebuild ran in several sittings and at two thread counts (the first ECO pass at 8, the later
-  stages at 14); one uninterrupted `make signoff` from a clean checkout at one thread count has not been run, and
-  detailed route is known to repeat only at 7 and 8 threads. Hand-off views have not been written from the
-  signed-off database (12_eco_ant)
+- the new layout is not routed. From an empty build folder it reached global route with setup -0.387 ns placed and
+  +0.081 ns after the tree, but the global routes overflowed by 101 in the west logic region around the arbiter's
+  window entries, and setup on them read -3.404 ns, repaired to -0.455 ns (runs/layout_c46ebdf.rst). The route
+  stage's limits (overflow 0, -0.1 ns) would stop it there. Routability-driven global placement, now in the flow,
+  brought the overflow to 71; its timing on the global routes has not been seen. Still to run: a placement that
+  routes without overflow, detailed route, the antenna rounds, the final database, any post-route repair (the
+  earlier layout also needed a clock buffer at the clk_core pin, which the main flow does not place), `make
+  signoff`, the hand-off views from the signed-off database and `make signoff SIGNOFF_ARGS=--record`
+- SRAM address and mask pins: the new layout was placed with one buf_8 beside each pin (flow of 2f6916d), which gave
+  0.064 to 0.085 ns at ss on estimated wires; the flow of 7399440 adds a buf_4 driving each of them, which reads
+  0.069 ns at ss and 0.031 ns at ff on the same global placement, within the flow's 0.075 ns. No extracted figure
+  exists yet. The remainder over the views' characterized 0.04 ns at ss stays listed in signoff/napoli_wde.toml
+- standard cells are 93,315 against the planned 36,000 (size check, signoff/pending); an area-oriented mapping of
+  the frozen RTL came to 67,930 but missed placed setup by 6.8 ns (runs/trial_synthesis.rst)
 - the SRAMs are black boxes to DRC and LVS (the kit's macros; their pins, spacing and shorts to their metal are
-  checked). No metal fill is inserted
-- the ECO does not compare rerouted nets' lengths with their estimates or earlier routes. Since 12a0dbf it stops
-  cells from moving more than 15 um in legalization (the fifth pass's first run moved eight upsized cells up to
-  297 um and read -0.183 ns after its route), but the dry run and the repairs still judge moved cells' nets on
-  their old routes, and the fifth pass lost 0.044 ns between its pre-route reading and its route
-- standard cells are 87,440 against the planned 36,000 at the lowest accepted slot count; an area-oriented mapping
-  came to 67,930 but missed placed setup by 6.8 ns (runs/trial_synthesis.rst)
-- every detailed route on the routed database stopped at one reset pin without an access point (DRT-1231) until
-  the ECO list named that pin; a retry in the same session stalls (runs/route.rst)
-- the ECO chain of the signed-off rebuild (scripts of b91ddc2, the chain ending at the sixth pass's antenna stage
-  since 9727333) differs from the recorded build's, whose stages were built by successive eco.tcl versions and
-  marked current by hand; runs/route.rst records both. In the rebuild the first pass reads -0.386 ns at ss after
-  its route, the second -0.380 ns, and setup is met from the third pass on (+0.107 to +0.117 ns in the flow);
-  each antenna stage's diodes left slew pins on the nets that took them (up to 85 after the third pass, 35 on one
-  hold buffer's scan data net after the fifth), which the next pass's electrical repair took back. The sixth
-  pass's route stage left one antenna net and its antenna stage none, so the chain ends there
-- every detailed route of an ECO pass over the arbiter's window tears up and repairs neighbouring routes that the
-  pass did not touch (3,070 of 5,091 markers after the earlier rebuild's third pass's second router iteration),
-  so each route stage costs 12 minutes to 3 hours with the committed scripts (the fifth pass's 245 nets took
-  3 hours 4 minutes from 21,636 markers; its second antenna stage took 1 hour 7 minutes to route 20 diodes),
-  most of the late router iterations running on one thread; nothing in the placement has been changed for it
+  checked). No metal fill is inserted; the kit's density deck needs none
 - the SDC sets no clock-path transition limit (set_max_transition applies to the design only), so the clock slew
   measurement at every tree pin that such a limit calls for does not apply; sign-off's own clock-pin slew limit
-  (150 ps at tt) passes
+  (150 ps at tt) passed on the earlier layout
+- the new crossing from rst_core_n to the rx ready flops is listed in signoff/napoli_wde.toml and judged "listed,
+  not verified" by the crossings check
+- the ECO engine (flow/eco.tcl) judges moved cells' nets on their old routes and does not compare rerouted nets'
+  lengths with their estimates; every detailed route on the earlier routed database stopped at one reset pin
+  without an access point (DRT-1231) until the ECO list named that pin (runs/route.rst)
 - the global route of placement run 4 stops with the router's internal error GRT-0228 (runs/placement.rst)
 
 ## Targets and measured results
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clk_core setup at ss, 1.60 V, 100 C | 12.8 ns, 0.4 ns uncertainty, 5% OCV | +0.465 ns placed, estimated wires, ideal clocks (TNS 0); -0.026 ns at global route with the tree (route run 2); sign-off: +0.096 ns on the clean rebuild's sixth ECO pass (12_eco_ant, make signoff, flow of 9727333), met in both modes at every corner; the recorded build's sixth pass read +0.113 ns (flow of f78ccb7) | runs/placement.rst, run 4; runs/route.rst; runs/signoff.csv |
-| hold at ff, 50 ps uncertainty | no violation | +0.043 ns after the tree, estimated wires; sign-off: +0.051 ns at ff, met in both modes at every corner on the clean rebuild's sixth ECO pass (make signoff, flow of 9727333) | runs/route.rst; runs/signoff.csv |
+| clk_core setup at ss, 1.60 V, 100 C | 12.8 ns, 0.4 ns uncertainty, 5% OCV | new layout (RTL c46ebdf): -0.387 ns placed, +0.081 ns after the tree (estimated wires), -0.455 ns after repair on the global routes, which overflow; not routed yet. Earlier layout (RTL df32996): sign-off +0.096 ns on the sixth ECO pass (flow of 9727333) | runs/layout_c46ebdf.rst; runs/route.rst; runs/signoff.csv |
+| hold at ff, 50 ps uncertainty | no violation | new layout: +0.041 ns after the tree, +0.043 ns after repair on the global routes. Earlier layout: sign-off +0.051 ns at ff | runs/layout_c46ebdf.rst; runs/signoff.csv |
 | clk_rx | 16.0 ns | +4.58 ns placed | runs/placement.rst, run 4 |
-| scan shift | 25 MHz, 40 ns | all eight chains shift in simulation of the signed-off netlist (12_eco_ant, flow of 9727333; scripts/scan_shift.py, make signoff); shift-mode timing passes in sign-off at every corner (setup +7.72 ns at ss) | make signoff; runs/route.rst |
+| scan shift | 25 MHz, 40 ns | all eight chains shift in simulation of the earlier layout's signed-off netlist (12_eco_ant, flow of 9727333); the new layout's placement holds all eight chains (floorplan check) | make signoff; runs/route.rst |
 | port budgets | desc/sts 4.5, rdreq/rdat 5.8, rx 8.0 of 16, pdu 6.4 ns | SDC holds them (early sign-off sdc PASS) | build of the ci target |
 | west-to-east data beat | at most 6 cycles | 6 (FIGURE data_latency_cycles) | bench test=workload |
 | payload throughput | at least 4,000 Mb/s | 4,934 Mb/s | bench test=workload |
-| 8 KB PDU with both digests | at most 1,031 cycles | 1,031, the worst of the sustained PDUs and of one PDU from a single scatter entry at each host address modulo 8 | bench test=workload |
-| starting utilization | 46% at 1.5:1 | 46.0%, core 3,073.26 x 2,048.16 um, die 3,103.62 x 2,075.36 um (frozen) | runs/placement.rst, run 4 |
-| standard cells | about 36,000 | 87,440 without buffers and ties (91,781 in all), BURST_SLOTS 8 | runs/placement.rst, run 4 |
-| routing layers | signals li1 to met4, met5 power only | detailed route on met1 to met4 (li1 inside cells), 0 violations after each ECO stage's route; sign-off routing passes, flow of 9727333 | runs/route.rst; runs/signoff.csv |
-| global route | no overflow | 0 after the tree, route runs 1 and 2 (38.9% of met1 to met4); the placed design's own global route of run 4 stops with GRT-0228 | runs/route.rst, runs/placement.rst |
-| static IR drop | within 3% per rail, 6 mW per SRAM | sign-off ir passes (static, supplies fed over their met5 pin shapes), flow of 9727333 | runs/route.rst |
-| hold buffers | under 8% of standard-cell area | 1.39% after the tree (RTL 93b9353); 1.32% (2,715 buffers, 13,633 um2) on the signed-off database (12_eco_ant, make signoff, flow of 9727333; scripts/check_hold_buffers.tcl) | runs/clock_tree.rst |
-| approved cells | no other instance in any netlist or database | synthesized, final and all eleven ECO netlists and the signed-off database pass check-cells, flow of 9727333 | make signoff |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (lock passes in a run of its own), from `make signoff` on the clean rebuild (flow of 9727333), built in sittings at 8 and 14 threads | runs/signoff.csv; runs/route.rst |
+| 8 KB PDU with both digests | at most 1,031 cycles | 1,031, the worst of the sustained PDUs and of one PDU from a single scatter entry at each host address modulo 8 (RTL c46ebdf); 1,032 beats in 1,032 cycles from two 4 KB entries | bench test=workload |
+| starting utilization | 46% at 1.5:1 | frozen outline, core 3,073.26 x 2,048.16 um, die 3,103.62 x 2,075.36 um: 46.0% for the frozen netlist, 46.1% for RTL c46ebdf | runs/placement.rst, run 4; runs/layout_c46ebdf.rst |
+| standard cells | about 36,000 (size check: at most 1.5 times) | 93,315 synthesized (88,923 without buffers and ties), RTL c46ebdf, BURST_SLOTS 8; listed miss | runs/layout_c46ebdf.rst; signoff/pending |
+| routing layers | signals li1 to met4, met5 power only | earlier layout: detailed route on met1 to met4, sign-off routing passes (flow of 9727333); new layout not routed | runs/route.rst; runs/signoff.csv |
+| global route | no overflow | new layout: overflow 101 at 47.4% of met1 to met4, in the west logic region around the arbiter's window entries; earlier layout: 0 after the tree (route runs 1 and 2) | runs/layout_c46ebdf.rst, runs/route.rst |
+| static IR drop | within 3% per rail, 6 mW per SRAM | earlier layout: sign-off ir passes (flow of 9727333); new layout not yet judged | runs/route.rst |
+| hold buffers | under 8% of standard-cell area | earlier layout: 1.32% (2,715 buffers, 13,633 um2) on its signed-off database; new layout not yet measured | runs/clock_tree.rst; runs/route.rst |
+| approved cells | no other instance in any netlist or database | earlier layout: synthesized, final and all eleven ECO netlists and the signed-off database pass check-cells (flow of 9727333); new layout's synthesized and placed netlists pass in make ci | make signoff; make ci |
+| sign-off | SIGNOFF PASS | not signed off at RTL c46ebdf. Earlier layout (RTL df32996): SIGNOFF PASS, 28 checks, from `make signoff` on a clean rebuild (flow of 9727333) | runs/signoff.csv; runs/route.rst |
+| SRAM read paths | setup met with 3 ns of access at ss and ff | new layout placed: +1.11 to +2.26 ns at ss (estimated wires; estimate, typical-only SRAM view) | runs/sram_paths.rst |
+| SRAM address and mask pins | views characterized to 0.04 ns; flow limit 0.075 ns | flow of 7399440 on the new layout's global placement: at most 0.069 ns at ss and 0.031 ns at ff on estimated wires (make check-sram passes); not yet read on an extracted layout | runs/sram_paths.rst |
 
 ## Layout of the repository
 
@@ -112,8 +104,8 @@ Open:
 | model/ | reference model (SystemVerilog) and the two Murphi protocol models |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | the block's Tcl flow: synthesis, floorplan, scan, power grid, placement, clock tree, routing, ECO, hand-off |
-| eco/ | fix lists of the six ECO passes on the routed database (fixes.txt to fixes_6.txt) and of their antenna stages (antenna.txt), which flow/eco.tcl reads |
-| scripts/ | approved cell list, cell, floorplan, hold buffer and layout picture scripts |
+| eco/ | fix lists of the six ECO passes on the earlier layout's routed database (fixes.txt to fixes_6.txt) and of their antenna stages (antenna.txt); they name that layout's instances, run at commit bbb07ac and are not part of the build |
+| scripts/ | approved cell list, cell, floorplan, hold buffer, SRAM pin and read path, and layout picture scripts |
 | signoff/ | sign-off configuration, locked limits and the list of open items |
 | doc/ | specification, ports and registers, integration notes, design review, protocol models |
 | runs/ | run table and run records, with report excerpts and layout pictures |
@@ -134,6 +126,7 @@ installed `signoff` command; only its verdict SIGNOFF PASS signs the block off. 
 | `make bench` | the testbench, every run |
 | `make synth`, `floorplan`, `place`, `groute` | the flow stage by stage |
 | `make cts`, `route`, `final`, `gds`, `eco`, `handoff` | the back end and the hand-off views under build/handoff |
+| `make check-sram` | SRAM address and mask pin drive and read paths with 3 ns of access, at ss and ff, on the signed-off stage (SRAM_DB=... for another) |
 | `make signoff` | every stage from a clean checkout to GDS, then `signoff run signoff/napoli_wde.toml` and the project's own checks (`SIGNOFF_ARGS=--record` writes runs/signoff.csv) |
 | `make model` | the Murphi models (outside CI) |
 
