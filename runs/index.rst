@@ -249,9 +249,9 @@ uncertainty; placed figures use estimated wires and ideal clocks. A dash means t
      - layout_c46ebdf.rst
    * - new layout, routability-driven global placement (trial, flow of 7399440 with that one change)
      - c46ebdf
-     - global route
-     - -0.494 placed; +0.053 after the tree
-     - -1.172 placed
+     - global route repair
+     - -0.494 placed; +0.053 after the tree; -1.952 to +0.027 on the global routes
+     - -1.172 placed; 0 after repair on the global routes
      - +0.038 (tree, ff)
      - 71
      - -

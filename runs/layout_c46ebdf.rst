@@ -94,11 +94,19 @@ tree's database came out lower on every layer:
    * - setup and hold after the tree
      - +0.081 ns, +0.041 ns
      - +0.053 ns, +0.038 ns
+   * - setup on the global routes, before and after repair
+     - -3.404 ns, -0.455 ns
+     - -1.952 ns, +0.027 ns
 
 ::
 
     Total          2571640       1181562           45.95%             2 /  2 / 71
 
-Global placement took 24 minutes and global route 25. The flow now places that way (global_place.tcl). Its repair on
-the global routes, and whether the remaining overflow clears in the stage's incremental routes, had not been seen
-when this was written. Detailed routing of the new layout has not started.
+Global placement took 24 minutes and global route 25. The flow now places that way (global_place.tcl). On its global
+routes setup read -1.952 ns at ss (711 endpoints) against -3.404 ns, and the same repair closed it::
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -1.952 |      -45.3 |     -309.7 |    711 | u_realign.done_slot\[3\]$_DFFE_PN0P_/D
+    final |       3 |     169 |       72 |      2 |    30 |    +0.0% |    0.027 |        0.0 |        0.0 |      4 | u_arbiter.g_entry\[1\].u_gate.u_cell_clone_2/GATE
+
+Whether the remaining overflow clears in the stage's incremental routes, and what the antenna diodes and the second
+repair leave, had not been seen when this was written. Detailed routing of the new layout has not started.

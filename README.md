@@ -16,11 +16,11 @@ runs/final_9727333.png.
 The block is **not signed off** at its present RTL and flow. Three RTL defects found against the requirements were
 mended at commit c46ebdf, each with a bench test that failed before: the window charge of a PDU dropped after a
 failed read is returned, an 8 KB PDU with both digests takes 1,031 cycles from a scatter entry at any host address,
-and rx_r2t_ready and rx_win_ready fall at once when rst_core_n asserts. The flow of commit 4a41f62 times the SRAM
+and rx_r2t_ready and rx_win_ready fall at once when rst_core_n asserts. The flow (commits 4a41f62 to 3946520) times the SRAM
 read paths with the planned 3 ns of access and places each read data capture register in front of its macro, drives
 every SRAM address and mask pin from a buffer beside the macro, and writes the hand-off SPEF of each corner and the
-SDC of each mode. A new layout of that RTL with that flow reached global route, where it overflows and misses setup (see Open);
-detailed routing, sign-off and the hand-off views of it are still to run.
+SDC of each mode. A new layout of that RTL reached global route, which still overflows (see Open); detailed routing,
+sign-off and the hand-off views of it are still to run.
 
 The last signed-off layout is of the RTL before these changes (frozen at df32996): `make signoff
 SIGNOFF_ARGS=--record` on a clean rebuild with the flow of commit 9727333 ended SIGNOFF PASS with 28 checks, setup
@@ -50,7 +50,8 @@ Open:
   +0.081 ns after the tree, but the global routes overflowed by 101 in the west logic region around the arbiter's
   window entries, and setup on them read -3.404 ns, repaired to -0.455 ns (runs/layout_c46ebdf.rst). The route
   stage's limits (overflow 0, -0.1 ns) would stop it there. Routability-driven global placement, now in the flow,
-  brought the overflow to 71; its timing on the global routes has not been seen. Still to run: a placement that
+  brought the overflow to 71, and setup on its global routes from -1.952 ns to +0.027 ns by repair; its antenna
+  round and the stage's last incremental route have not been seen. Still to run: a placement that
   routes without overflow, detailed route, the antenna rounds, the final database, any post-route repair (the
   earlier layout also needed a clock buffer at the clk_core pin, which the main flow does not place), `make
   signoff`, the hand-off views from the signed-off database and `make signoff SIGNOFF_ARGS=--record`
@@ -76,7 +77,7 @@ Open:
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clk_core setup at ss, 1.60 V, 100 C | 12.8 ns, 0.4 ns uncertainty, 5% OCV | new layout (RTL c46ebdf): -0.387 ns placed, +0.081 ns after the tree (estimated wires), -0.455 ns after repair on the global routes, which overflow; not routed yet. Earlier layout (RTL df32996): sign-off +0.096 ns on the sixth ECO pass (flow of 9727333) | runs/layout_c46ebdf.rst; runs/route.rst; runs/signoff.csv |
+| clk_core setup at ss, 1.60 V, 100 C | 12.8 ns, 0.4 ns uncertainty, 5% OCV | new layout (RTL c46ebdf): -0.387 ns placed, +0.081 ns after the tree (estimated wires), -0.455 ns after repair on the global routes, which overflow by 101; with routability-driven placement (now in the flow) -0.494 ns placed, +0.053 ns after the tree, +0.027 ns after repair on the global routes (overflow 71); not routed yet. Earlier layout (RTL df32996): sign-off +0.096 ns on the sixth ECO pass (flow of 9727333) | runs/layout_c46ebdf.rst; runs/route.rst; runs/signoff.csv |
 | hold at ff, 50 ps uncertainty | no violation | new layout: +0.041 ns after the tree, +0.043 ns after repair on the global routes. Earlier layout: sign-off +0.051 ns at ff | runs/layout_c46ebdf.rst; runs/signoff.csv |
 | clk_rx | 16.0 ns | +4.58 ns placed | runs/placement.rst, run 4 |
 | scan shift | 25 MHz, 40 ns | all eight chains shift in simulation of the earlier layout's signed-off netlist (12_eco_ant, flow of 9727333); the new layout's placement holds all eight chains (floorplan check) | make signoff; runs/route.rst |
@@ -87,7 +88,7 @@ Open:
 | starting utilization | 46% at 1.5:1 | frozen outline, core 3,073.26 x 2,048.16 um, die 3,103.62 x 2,075.36 um: 46.0% for the frozen netlist, 46.1% for RTL c46ebdf | runs/placement.rst, run 4; runs/layout_c46ebdf.rst |
 | standard cells | about 36,000 (size check: at most 1.5 times) | 93,315 synthesized (88,923 without buffers and ties), RTL c46ebdf, BURST_SLOTS 8; listed miss | runs/layout_c46ebdf.rst; signoff/pending |
 | routing layers | signals li1 to met4, met5 power only | earlier layout: detailed route on met1 to met4, sign-off routing passes (flow of 9727333); new layout not routed | runs/route.rst; runs/signoff.csv |
-| global route | no overflow | new layout: overflow 101 at 47.4% of met1 to met4, in the west logic region around the arbiter's window entries; earlier layout: 0 after the tree (route runs 1 and 2) | runs/layout_c46ebdf.rst, runs/route.rst |
+| global route | no overflow | new layout: overflow 101 at 47.4% of met1 to met4, in the west logic region around the arbiter's window entries, and 71 at 46.0% with routability-driven placement; earlier layout: 0 after the tree (route runs 1 and 2) | runs/layout_c46ebdf.rst, runs/route.rst |
 | static IR drop | within 3% per rail, 6 mW per SRAM | earlier layout: sign-off ir passes (flow of 9727333); new layout not yet judged | runs/route.rst |
 | hold buffers | under 8% of standard-cell area | earlier layout: 1.32% (2,715 buffers, 13,633 um2) on its signed-off database; new layout not yet measured | runs/clock_tree.rst; runs/route.rst |
 | approved cells | no other instance in any netlist or database | earlier layout: synthesized, final and all eleven ECO netlists and the signed-off database pass check-cells (flow of 9727333); new layout's synthesized and placed netlists pass in make ci | make signoff; make ci |
