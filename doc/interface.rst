@@ -453,7 +453,8 @@ Every status word has the same first fields, and CONN_INFO has a layout of its o
      - ExpStatSN[19:0]
 
 For a TASK the connection field is the packet's connection, and for TASK_CLOSED or TASK_BUSY after a TASK_CLOSE it is
-the task's. For connection packets it is the packet's connection, and for TASK_UNKNOWN and BAD_OPCODE it is 0. The ITT
+the task's. For connection packets it is the packet's connection, and for TASK_UNKNOWN and BAD_OPCODE it is 0. For
+R2T_REFUSED of an R2T it is the R2T's connection, and for an unsolicited burst and every burst end it is the task's. The ITT
 field carries the ITT of a TASK or TASK_CLOSE packet, the ITT of the R2T or burst for the statuses of R2Ts and bursts,
 and 0 otherwise.
 
@@ -461,7 +462,8 @@ Statuses come from three sources: packets, R2T checks and burst ends (BURST_DONE
 R2T_REFUSED for the other bursts of a failed task). Each source keeps its own order. Burst ends leave in the order in
 which the bursts' last PDUs left the east port, and a burst that ends without a PDU because its task failed ends after
 the failed burst. Statuses of different sources may interleave in any order. The status queue holds 4 words. While it
-is full, the descriptor port, the R2T checks and window updates wait, and no burst ends. No status is ever dropped.
+is full, the descriptor port takes at most two more packets and then holds desc_ready low, the R2T checks and window
+updates wait, and no burst ends. No status is ever dropped.
 
 Host reads
 ==========
@@ -520,7 +522,9 @@ Failed reads
 A host read that fails still returns all of its beats, each with rdat_error = 1. Its data is ignored.
 
 When a payload read fails, the PDU that holds its bytes is sent at its full length, with the failed bytes as zeros. Its
-data digest, when DataDigest is on, is sent inverted (every bit flipped), so that the target discards the PDU. The PDU
+data digest, when DataDigest is on, is sent inverted (every bit flipped), so that the target discards the PDU. Without
+DataDigest nothing marks the PDU, so on READ_ERROR the host must treat the write as failed, whatever the target
+reports. The PDU
 keeps the F bit it would have had. No later PDU of that task leaves the engine. PDUs of the task whose reads were already
 requested are dropped inside the engine, and their read data is taken and discarded. The burst ends with READ_ERROR
 instead of BURST_DONE, and the task is marked failed. Any other open burst of the task is younger and waits for the
@@ -532,7 +536,8 @@ normally, and no PDU uses an entry from the failed fetch. The burst ends with LI
 with the other open bursts of the task handled as for a failed payload read. A scatter list that ends before the burst
 is covered ends the burst in the same way. A younger burst prefetches its list while an older burst of its task is
 still sending. When that younger burst's list fails, the older burst finishes normally and ends with BURST_DONE, which
-may come after the younger burst's LIST_ERROR.
+may come after the younger burst's LIST_ERROR. If an older burst of the task fails as well, the younger burst ends
+with either LIST_ERROR or R2T_REFUSED.
 
 R2Ts and window updates
 =======================
@@ -646,9 +651,9 @@ because holding it longer would break the latency bound below. TCP transmit must
 The bench therefore compares the bytes of each PDU (the lanes that pdu_keep marks, in order) and does not check beat
 boundaries.
 
-When a PDU's first read data is in the engine by the time its header leaves, and read data then arrives every cycle,
-the beats are full and leave in consecutive cycles while pdu_ready is high. The exception is a join where one read ends
-inside a beat and the next read starts inside one, which can leave one partial beat. An 8 KB PDU with both digests from
+When a PDU's first read data is in the engine by the time its header leaves, and read data then arrives every cycle in
+full beats, the beats are full and leave in consecutive cycles while pdu_ready is high. The exception is a join where one read ends
+inside a beat and the next read starts inside one, which can leave one partial beat or one idle cycle. An 8 KB PDU with both digests from
 one scatter entry is then 8,248 bytes in exactly 1,031 beats and 1,031 cycles, at any host address. Beats 0 to 5 carry
 the BHS, beat 6 carries the header digest in lanes 0 to 3 and data bytes 0 to 3 in lanes 4 to 7, and beat 1,030 carries
 data bytes 8,188 to 8,191 and the data digest. From two scatter entries of 4,096 bytes that each start in lane 5, the

@@ -888,7 +888,7 @@ for byte with the model. Its runs are these.
      - payload bits per second over the workload at the clk_core period
      - at least 4000
    * - FIGURE pdu8k_cycles
-     - cycles from the first to the last beat of an 8 KB PDU with both digests, both counted
+     - cycles from the first to the last beat of an 8 KB PDU with both digests from one scatter entry, both counted
      - at most 1031
    * - FIGURE data_latency_cycles
      - largest west-to-east crossing of a read data byte without contention

@@ -75,6 +75,10 @@ Open:
 
 ## Targets and measured results
 
+Every timing figure that includes paths through the SRAMs is an estimate, since the kit gives the macros a typical
+view only. The flow and make check-sram time the read paths with the planned 3 ns of access; the sign-off command
+times them with the typical view.
+
 | target | specification | measured | from |
 |---|---|---|---|
 | clk_core setup at ss, 1.60 V, 100 C | 12.8 ns, 0.4 ns uncertainty, 5% OCV | new layout (RTL c46ebdf): -0.387 ns placed, +0.081 ns after the tree (estimated wires), -0.455 ns after repair on the global routes, which overflow by 101; with routability-driven placement (now in the flow) -0.494 ns placed, +0.053 ns after the tree, +0.027 ns after repair on the global routes (overflow 71); not routed yet. Earlier layout (RTL df32996): sign-off +0.096 ns on the sixth ECO pass (flow of 9727333) | runs/layout_c46ebdf.rst; runs/route.rst; runs/signoff.csv |
