@@ -24,8 +24,13 @@ $(FLOW_DIR)/4_cts.odb: $(call hashes,flow/cts.tcl $(FLOW_DIR)/4_1_gates.odb) $(S
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
 	grep '^clock tree:' $(LOGS)/4_cts.log
 
+# Detailed routing is the one step that keeps many threads busy: the stages that run the detailed
+# router take ROUTE_THREADS, the rest NUM_THREADS. Both are pinned, so that a stage repeats exactly.
+ROUTE_THREADS ?= 14
+
 # global route, repair and antennas, then fill and detailed route, then antenna rounds and fill
 route: $(FLOW_DIR)/5_route.odb
+$(FLOW_DIR)/5_2_droute.odb: private override NUM_THREADS = $(ROUTE_THREADS)
 $(FLOW_DIR)/5_1_grt.odb $(FLOW_DIR)/5_route.guide &: $(call hashes,flow/route.tcl $(FLOW_DIR)/4_cts.odb) $(STAGE_INPUTS) $(SDC_INPUTS) | $(LOGS)
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
 	grep -E '^global route:' $(LOGS)/5_1_grt.log
@@ -96,6 +101,7 @@ $(FLOW_DIR)/%.gds: $(FLOW_DIR)/%.def $(FLOW_DIR)/klayout.lyt $(KIT_GDS) | $(LOGS
 # commit's chain runs them, and this layout's chain does not.
 eco: $(FLOW_DIR)/$(SIGNOFF_STAGE).gds
 define eco_pass
+$$(FLOW_DIR)/$(1).odb $$(FLOW_DIR)/$(1).def $$(FLOW_DIR)/$(1).v: private override NUM_THREADS = $$(ROUTE_THREADS)
 $$(FLOW_DIR)/$(1).odb $$(FLOW_DIR)/$(1).def $$(FLOW_DIR)/$(1).v &: $$(call hashes,flow/eco.tcl flow/reroute.tcl $$(FLOW_DIR)/$(2).odb $(3) $$(CELLS_DIR)/approved.txt) $$(STAGE_INPUTS) $$(SDC_INPUTS) | $$(LOGS)
 	ECO_FROM=$(2) ECO_TO=$(1) ECO_LIST=$(3) ECO_ANTENNA_ROUNDS=$(4) $$(OPENROAD) flow/eco.tcl 2>&1 | tee $$(LOGS)/$(1).log
 	grep '^eco:' $$(LOGS)/$(1).log

@@ -178,8 +178,8 @@ proc read_parasitics {} {
 
 # Signals stay on met1 to met4, with the adjustments of the main route.
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met1 0.40
+set_global_routing_layer_adjustment met2 0.30
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -6,11 +6,13 @@ set ::clock_tree_built 1
 read_constraints
 file mkdir $flow_dir/reports
 
-# Signals stay on met1 to met4; met5 carries power only. The adjustments are those of the placed
-# design's global route, which converged with no overflow.
+# Signals stay on met1 to met4; met5 carries power only. With 0.45 and 0.35 on met1 and met2, the
+# routability-driven placement of RTL c46ebdf overflowed by one track in a few gcells around the
+# arbiter's window entries (71 in all, 46% use); with 0.40 and 0.30 it routed without overflow, at
+# 42% use, in 13 minutes rather than 25.
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met1 0.40
+set_global_routing_layer_adjustment met2 0.30
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -20,21 +22,13 @@ file delete -force $flow_dir/reports/5_route_congestion.rpt
 global_route -congestion_iterations 50 -allow_congestion -verbose \
     -congestion_report_file $flow_dir/reports/5_route_congestion.rpt
 
-# timing repair on global route parasitics
-estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.05 -allow_setup_violations
-global_route -start_incremental
-legalize
-global_route -end_incremental
-
-# Antenna diodes go in against the global routes, with a 30% margin on the ratios.
+# Antenna diodes go in against the global routes, with a 30% margin on the ratios. They load the
+# long nets (0.3 ns of setup on the frozen netlist), so they go in ahead of the one timing repair,
+# which then sees their load: a repair before them and another after them took about an hour more.
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_placement -verbose
 
-# The diodes load the long nets after the repair above, which cost the frozen netlist 0.3 ns of
-# setup (-0.037 ns before them, -0.340 ns after): repair once more on the routes with the diodes.
+# timing repair on global route parasitics, with the diodes in
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
