@@ -3,8 +3,9 @@
 .PHONY: cts route final gds eco handoff check-hold check-hold-failing check-sram
 
 # The database and GDS that sign-off reads (signoff/napoli_wde.toml, [files]): the last stage of
-# the ECO chain below, or the final database while the chain is empty.
-ECO_CHAIN :=
+# the ECO chain below, or the final database while the chain is empty. The chain's stages are
+# FROM>TO>LIST>ANTENNA_ROUNDS (see eco: below).
+ECO_CHAIN := 6_final>7_eco>eco/c46ebdf_1.txt>0
 SIGNOFF_STAGE := $(if $(ECO_CHAIN),$(word 2,$(subst >, ,$(lastword $(ECO_CHAIN)))),6_final)
 
 # Detailed routing starts only when global routing leaves timing at least this close. The antenna
@@ -97,8 +98,9 @@ $(FLOW_DIR)/%.gds: $(FLOW_DIR)/%.def $(FLOW_DIR)/klayout.lyt $(KIT_GDS) | $(LOGS
 
 # ECO on the routed database: each stage reads a list of fixes and repairs (flow/eco.tcl) and may
 # end with antenna rounds. ECO_CHAIN holds the stages in order, each as FROM>TO>LIST>ANTENNA_ROUNDS.
-# The lists in eco/ belong to the layout of commit bbb07ac, whose instance names they use; that
-# commit's chain runs them, and this layout's chain does not.
+# eco/c46ebdf_1.txt is this layout's first pass. The other lists in eco/ (fixes.txt to fixes_6.txt,
+# antenna.txt) belong to the layout of commit bbb07ac, whose instance names they use; that commit's
+# chain runs them, and this layout's chain does not.
 eco: $(FLOW_DIR)/$(SIGNOFF_STAGE).gds
 define eco_pass
 $$(FLOW_DIR)/$(1).odb $$(FLOW_DIR)/$(1).def $$(FLOW_DIR)/$(1).v: private override NUM_THREADS = $$(ROUTE_THREADS)

@@ -1,0 +1,17 @@
+# ECO on the routed database of the layout of RTL c46ebdf, from the final database and its
+# extraction (flow/eco.tcl reads this list; make eco). It also routes the wires of the antenna
+# stage's diodes and puts the fill back.
+#
+# The clock root buffer of clk_core stands 1,522 um from the pin on the west edge, as on the earlier
+# layout, where that wire had 2.1 ns of slew at ss against the limit of 1.5 ns: a clock buffer goes
+# in at the pin.
+port clk_core sky130_fd_sc_hd__clkbuf_16
+# Repair on the extraction, with the nets that the repairs change estimated at 1.35 times met1's
+# resistance and capacitance (the earlier layout's estimates were hopeful by up to 0.87 ns): slew
+# and capacitance, setup with a 0.1 ns margin for sign-off's own extraction, hold, and slew and
+# capacitance again for the hold buffers' nets.
+parasitics placement 1.35
+repair electrical 0.03
+repair setup 0.1
+repair hold 0.05
+repair electrical 0.03
