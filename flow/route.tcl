@@ -28,15 +28,42 @@ global_route -congestion_iterations 50 -allow_congestion -verbose \
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_placement -verbose
 
+# A repair on global route parasitics legalizes its new cells itself, with the default search. A
+# wire buffer that it puts over a macro then stopped the stage (DPL-0036, wire24896 and wire24899
+# on the new layout). Such a step is caught: the cells are legalized over the wider window, the
+# changed nets routed again, and the step repeated on the new routes, up to three times.
+proc repair_step {script} {
+    for {set attempt 1} {1} {incr attempt} {
+        if {![catch {uplevel #0 $script} message]} return
+        if {![string match *DPL-0036* $message] || $attempt == 3} { error $message }
+        puts "repair: '$script' stopped ($message), legalizing over 2,000 sites and 300 rows and repeating it"
+        detailed_placement -max_displacement {2000 300}
+        foreach step {-start_incremental -end_incremental} {
+            if {[catch {global_route $step} message]} { puts "repair: global_route $step: $message" }
+        }
+        estimate_parasitics -global_routing
+    }
+}
+proc repair_round {} {
+    estimate_parasitics -global_routing
+    repair_step repair_design
+    repair_step {repair_timing -setup -setup_margin 0.05 -repair_tns 100}
+    repair_step {repair_timing -hold -hold_margin 0.05 -allow_setup_violations}
+    global_route -start_incremental
+    legalize
+    global_route -end_incremental
+    check_placement -verbose
+}
+
 # timing repair on global route parasitics, with the diodes in
-estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.05 -allow_setup_violations
-global_route -start_incremental
-legalize
-global_route -end_incremental
-check_placement -verbose
+repair_round
+
+# The macros block met1 to met4, so a net whose pins lie on either side of a macro tier is routed
+# round it. The legalization and incremental route after the repair moved such nets: on the new
+# layout's trial, hdr_data[33] (driver 570 um south of its load, across the middle tier) went
+# round the tier's east end, with 0.709 pF on a nand2_2 and -3.977 ns at ss, after the repair had
+# left +0.025 ns. The repair therefore runs once more on the new routes.
+repair_round
 
 # The last incremental route gives the congestion figure that decides on detailed routing.
 global_route -start_incremental
