@@ -257,3 +257,33 @@ uncertainty; placed figures use estimated wires and ideal clocks. A dash means t
      - -
      - -
      - layout_c46ebdf.rst
+   * - new layout, global route alone with adjustments 0.40 and 0.30 on met1 and met2 (trial on the routability-driven tree database)
+     - c46ebdf
+     - global route
+     - -
+     - -
+     - -
+     - 0 (13 with 0.45, 0.30, 0.05, 0.05)
+     - -
+     - -
+     - layout_c46ebdf.rst
+   * - new layout, route stage of 6da608f (trial on the same tree database)
+     - c46ebdf
+     - global route repair (stopped at the check)
+     - +0.025 after repair; -3.977 after legalization and incremental route
+     - -106.0
+     - -0.019
+     - 0
+     - -
+     - -
+     - layout_c46ebdf.rst
+   * - new layout, clean build with the flow of 7104d02, route stage of 8bcb844
+     - c46ebdf
+     - detailed route
+     - +0.051 placed; +0.124 after the tree; +0.026 on the global routes after two repairs
+     - 0
+     - +0.037 (tree, ff); +0.050 (global routes)
+     - 0
+     - see layout_c46ebdf.rst
+     - -
+     - layout_c46ebdf.rst

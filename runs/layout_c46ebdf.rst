@@ -110,3 +110,99 @@ routes setup read -1.952 ns at ss (711 endpoints) against -3.404 ns, and the sam
 
 Whether the remaining overflow clears in the stage's incremental routes, and what the antenna diodes and the second
 repair leave, had not been seen when this was written. Detailed routing of the new layout has not started.
+
+Global route adjustments
+------------------------
+
+With routability-driven placement the overflow lay in a few gcells, each over by one track (capacity 15, use 16, in
+the west logic region at x 917 to 925 um, among the arbiter's window entries). Global route alone was run on the
+tree's database of that trial with two other sets of layer adjustments (met1, met2, met3, met4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - adjustments
+     - use of met1 to met4
+     - overflow
+     - run time
+   * - 0.45, 0.35, 0.1, 0.1 (the flow until 6da608f)
+     - 45.95%
+     - 71
+     - 25 minutes
+   * - 0.40, 0.30, 0.1, 0.1
+     - 42.18%
+     - 0
+     - 13 minutes
+   * - 0.45, 0.30, 0.05, 0.05
+     - 44.91%
+     - 13
+     - 19 minutes
+
+The flow of 6da608f routes with 0.40 and 0.30 on met1 and met2, in the route stage, the early global route and the
+ECO's incremental route.
+
+Route stage trial (route.tcl of 6da608f)
+----------------------------------------
+
+The route stage of 6da608f places the antenna diodes ahead of a single timing repair (the earlier stage repaired,
+placed diodes and repaired again). Run on the same tree database (4 threads)::
+
+    Total          2694947       1136735           42.18%             0 /  0 /  0
+    [INFO GRT-0015] Inserted 11765 diodes.      (then 5381, 2273, 1326 and 873 in the next four iterations)
+    [INFO RSZ-0034] Found 300 slew violations.
+    [INFO RSZ-0038] Inserted 327 buffers in 303 nets.
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -2.090 |      -47.0 |     -757.3 |   1241 | u_arbiter.g_entry\[5\].u_gate.u_cell_clone_11/GATE
+    final |       7 |     329 |      151 |      8 |    56 |    +0.1% |    0.025 |        0.0 |        0.0 |      3 | u_arbiter.g_entry\[4\].u_gate.u_cell_clone_16/GATE
+    final |       0 |       7 |            0 |    +0.1% |   0.008 |   0.000 | u_arbiter.g_entry[6].r_remainder[12]$_DFF_P_/SCD
+    legalize: DPL-0036, searching again over 2,000 sites and 300 rows
+    max displacement          331.1 u
+    Total          2694947       1171852           43.48%             0 /  0 /  0
+    global route: overflow 0, setup WNS -3.977 ns TNS -106.014 ns at ss, hold WNS -0.019 ns TNS -0.019 ns
+
+The repair left +0.025 ns, but after the legalization and the incremental route that follow it, setup read -3.977
+ns. The worst path ends at ``u_realign.hold[1]``: the net ``hdr_data[33]`` runs from a nand2_2 at (1,611, 639) um,
+south of the middle SRAM tier, to its load at (1,612, 1,210) um, north of it, and its guides go round the tier's
+east end to x = 2,573 um (0.709 pF, 5.6 ns of slew at ss). The SRAMs' abstracts block met1 to met4, so a net
+between the tiers can only pass through the 40 um channels between the macros or round the tiers. The stage took
+74 minutes in all (global route 11 minutes).
+
+Route stage from the clean build (route.tcl of 6da608f)
+-------------------------------------------------------
+
+The build folder of this layout was rebuilt from the flow of 7104d02 (synthesis kept, every later stage redone, 8
+threads). Placement read +0.051 ns at ss on estimated wires, the tree +0.124 ns with hold +0.037 ns at ff. Global
+route had no overflow (42.68% use), and the five antenna iterations placed 11,664, 5,314, 2,239, 1,276 and 1,037
+diodes. The repair on the global routes then stopped inside repair_design, whose own legalization could not place
+two wire buffers::
+
+    [INFO DPL-0035]  wire24899
+    [INFO DPL-0035]  wire24896
+    [ERROR DPL-0036] Detailed placement failed.
+    Error: route.tcl, 33 DPL-0036
+
+The route stage of 8bcb844 therefore catches such a stop in a repair step, legalizes over the wider window, routes
+the changed nets again and repeats the step, and it repairs a second time on the routes that the first repair's
+legalization and incremental route leave.
+
+Route stage of 8bcb844, from the same tree database (8 threads, 98 minutes)::
+
+    [INFO GRT-0015] Inserted 11664 diodes.      (then 5314, 2239, 1276 and 1037; 21,530 in all)
+    [ERROR DPL-0036] Detailed placement failed.
+    repair: 'repair_design' stopped (DPL-0036), legalizing over 2,000 sites and 300 rows and repeating it
+    max displacement          327.9 u
+    [INFO RSZ-0034] Found 90 slew violations.
+    [INFO RSZ-0038] Inserted 89 buffers in 39 nets.
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -2.720 |      -61.2 |    -1204.2 |   1250 | u_arbiter.g_entry\[5\].r_window\[15\]$_DFFE_PP_/D
+    final |       6 |     353 |       97 |      9 |    30 |    +0.1% |   -0.021 |       -0.0 |       -0.0 |      1 | u_arbiter.g_entry\[1\].u_gate.u_cell_clone_3/GATE
+    final |       1 |       0 |            0 |    +0.0% |   0.035 |   0.000 | u_header.g_entry[3].stored[2]$_DFF_P_/D
+    (second round, on the routes after the first round's legalization and incremental route)
+    [INFO RSZ-0034] Found 15 slew violations.
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -0.045 |       -0.1 |       -0.1 |     10 | u_arbiter.g_entry\[1\].u_gate.u_cell_clone_3/GATE
+    final |       0 |       6 |        0 |      0 |     1 |    +0.0% |    0.026 |        0.0 |        0.0 |      1 | u_arbiter.g_entry\[1\].u_gate.u_cell_clone_3/GATE
+    [INFO RSZ-0032] Inserted 2 hold buffers.
+    Total          2694871       1181641           43.85%             0 /  0 /  0
+    global route: overflow 0, setup WNS 0.026 ns TNS 0.000 ns at ss, hold WNS 0.050 ns TNS 0.000 ns
+
+The caught stop moved a cell by 327.9 um, and the legalizations after the two rounds moved cells by at most 248.3
+and 176.1 um. The stage met its limits (overflow 0, setup and hold within -0.1 and -0.05 ns), and detailed routing
+started on 14 threads.
