@@ -206,3 +206,5 @@ Route stage of 8bcb844, from the same tree database (8 threads, 98 minutes)::
 The caught stop moved a cell by 327.9 um, and the legalizations after the two rounds moved cells by at most 248.3
 and 176.1 um. The stage met its limits (overflow 0, setup and hold within -0.1 and -0.05 ns), and detailed routing
 started on 14 threads.
+
+runs/grt_8bcb844.png is the database after that route stage (scripts/layout_image.tcl).

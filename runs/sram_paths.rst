@@ -92,3 +92,18 @@ short dont_touch net of its own (flow of 7399440), was tried on the same global 
 The flow and make check-sram now hold these pins to 0.075 ns, and the sign-off waiver covers only what lies above the
 views' 0.04 ns at ss. With SRAM_PIN_LIMIT_NS=0.01 the check fails on all 246 pin and corner items. None of these
 figures has been read on an extracted layout yet.
+
+After the route stage of the clean build
+----------------------------------------
+
+`make check-sram SRAM_DB=build/flow/5_1_grt.odb` on the new layout's database after the route stage (flow of 7104d02,
+route stage of 8bcb844), with placement estimates, since the stage writes no extraction::
+
+    check sram: ss, address and mask pins: worst 0.069 ns at u_intake.u_task_store_1.u_macro/wmask0[0], 123 of 123 above the view's 0.04 ns
+    check sram: ff, address and mask pins: worst 0.031 ns at u_intake.u_task_store_1.u_macro/wmask0[0], 0 of 123 above the view's 0.04 ns
+    check sram: ss, read path from u_intake.u_task_store_2.u_macro: setup slack 1.283 ns at u_intake.hold[95]$_DFFE_PP_/D
+    check sram: ss, read path from u_walker.u_list_store_1.u_macro: setup slack 2.251 ns at u_walker.raw_entry[32]$_DFF_P_/D
+    check sram: PASS
+
+The read paths have +1.283 to +2.251 ns at ss and +2.303 to +2.582 ns at ff with the planned 3 ns of access. These
+are still estimates: extracted figures need the routed database.

@@ -6,7 +6,7 @@ host memory and sends Data-Out PDUs (RFC 7143, section 11.7) with header and dat
 each PDU to its connection's TCP send window. It is one flat block in sky130_fd_sc_hd, restricted to the fab's
 yield-approved cell subset, at 78.125 MHz, with ten OpenRAM SRAM macros from the kit.
 
-![Placement of the new layout, RTL c46ebdf and flow of commit 4a41f62: logic in the west region, SRAM tiers against the east edge, read data capture registers in front of the macros](runs/place_c46ebdf.png)
+![The new layout (RTL c46ebdf) after the route stage: clean build with the flow of 7104d02 and the route stage of 8bcb844, logic in the west region, SRAM tiers against the east edge, read data capture registers in front of the macros](runs/grt_8bcb844.png)
 
 The earlier layout (RTL df32996), signed off after six ECO passes with the flow of commit 9727333, is pictured in
 runs/final_9727333.png.
