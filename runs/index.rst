@@ -279,11 +279,11 @@ uncertainty; placed figures use estimated wires and ideal clocks. A dash means t
      - layout_c46ebdf.rst
    * - new layout, clean build with the flow of 7104d02, route stage of 8bcb844
      - c46ebdf
-     - detailed route
-     - +0.051 placed; +0.124 after the tree; +0.026 on the global routes after two repairs
+     - final database (ECO pass stopped)
+     - +0.051 placed; +0.124 after the tree; +0.026 on the global routes after two repairs; -1.174 extracted after detailed route
+     - -50.7 extracted
+     - +0.050 (global routes); -0.184 (ff), -0.362 (ss) extracted
      - 0
-     - +0.037 (tree, ff); +0.050 (global routes)
-     - 0
-     - see layout_c46ebdf.rst
+     - 0 violations, 274 antenna nets
      - -
      - layout_c46ebdf.rst

@@ -208,3 +208,29 @@ and 176.1 um. The stage met its limits (overflow 0, setup and hold within -0.1 a
 started on 14 threads.
 
 runs/grt_8bcb844.png is the database after that route stage (scripts/layout_image.tcl).
+
+Detailed route, antenna stage and final database (flow of 8bcb844)
+------------------------------------------------------------------
+
+Detailed routing on 14 threads took 45 minutes, from 110,616 violations after the first iteration (62,759 after the
+second) to none::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    detailed route: 0 violations, 274 nets with antenna violations
+
+The antenna stage took 13,681 decaps out beside the 3,259 gate pins of those nets and placed diodes (23,334 in the
+design); their wires are left to the ECO pass. The final database's extraction (finish.tcl, before those wires)::
+
+    final: ss setup WNS -1.174 ns TNS -50.695 ns, hold WNS -0.362 ns TNS -1.262 ns
+    final: ff setup WNS 2.624 ns TNS 0.000 ns, hold WNS -0.184 ns TNS -1.860 ns
+
+The worst endpoints are ``u_arbiter.cmd_itt[6]`` and ``[3]`` (-1.17 ns) and copied clock gates' enables in the walker
+and the arbiter (-0.58 to -0.61 ns). Setup is 1.2 ns worse on the extraction than on the global routes (+0.026 ns).
+
+ECO pass of eco/c46ebdf_1.txt: it put the clkbuf_16 at the clk_core pin, began the electrical repair (5,190 pins
+within 3% of or over a limit, 271 drivers resized, 48 nets buffered) and then stopped::
+
+    Error: eco.tcl, 441 repair electrical: no pin clk_core
+
+repair_electrical takes each violating pin for an instance pin, and the clk_core port is not one. That is a fault
+of flow/eco.tcl, not yet mended, and the pass, sign-off and the hand-off views of this layout have not run.

@@ -20,8 +20,9 @@ and rx_r2t_ready and rx_win_ready fall at once when rst_core_n asserts. The flow
 read paths with the planned 3 ns of access and places each read data capture register in front of its macro, drives
 every SRAM address and mask pin from a buffer beside the macro, and writes the hand-off SPEF of each corner and the
 SDC of each mode. A new layout of that RTL, rebuilt from an empty build folder with the flow of 8bcb844, passed
-global route without overflow and with timing met on the global routes, and went into detailed routing; the ECO
-pass that routes its antenna diodes, sign-off and the hand-off views of it are still to run (see Open).
+global route without overflow and with timing met on the global routes, and was routed in detail without violation;
+its extracted setup misses by 1.174 ns, and the ECO pass, sign-off and the hand-off views of it are still to run
+(see Open).
 
 The last signed-off layout is of the RTL before these changes (frozen at df32996): `make signoff
 SIGNOFF_ARGS=--record` on a clean rebuild with the flow of commit 9727333 ended SIGNOFF PASS with 28 checks, setup
@@ -50,11 +51,14 @@ Open:
 - the new layout is not signed off. Rebuilt with the flow of 7104d02 (route stage of 8bcb844): setup +0.051 ns
   placed, +0.124 ns after the tree, hold +0.037 ns at ff; global route with 0.40 and 0.30 on met1 and met2 has no
   overflow (43.85% use), and two repair rounds on the global routes leave setup +0.026 ns at ss and hold +0.050 ns,
-  with 21,530 antenna diodes (runs/layout_c46ebdf.rst). Its detailed route (14 threads) had not ended when this was
-  written, so no extracted figure of the new layout exists. Still to run: the antenna stage, the final database,
-  the ECO pass of eco/c46ebdf_1.txt (a clkbuf_16 at the clk_core pin, whose root buffer stands 1,522 um away, repair
-  on the extraction, and the wires of the antenna diodes and the fill), `make signoff SIGNOFF_ARGS=--record` and the
-  hand-off views from the signed-off database. The SRAMs block met1 to met4, so nets between the macro tiers go
+  with 21,530 antenna diodes (runs/layout_c46ebdf.rst). Detailed route (14 threads, 45 minutes) ends with no
+  violation and 274 antenna nets; the final database's extraction, before the new diodes' wires, reads setup
+  -1.174 ns (TNS -50.7 ns) at ss, hold -0.362 ns at ss and -0.184 ns at ff. The ECO pass of eco/c46ebdf_1.txt
+  (clkbuf_16 at the clk_core pin, whose root buffer stands 1,522 um away, repair on the extraction, the diodes'
+  wires and the fill) stops in its electrical repair, which takes the clk_core port for an instance pin ("no pin
+  clk_core", flow/eco.tcl); that fault is not mended. Still to run: that pass, `make signoff
+  SIGNOFF_ARGS=--record` and the hand-off views from the signed-off database, so no whole-run verdict, extracted
+  SRAM pin slew or extracted SRAM read-path slack of the new layout exists yet. The SRAMs block met1 to met4, so nets between the macro tiers go
   through the 40 um channels or round the tiers: one such net read -3.977 ns on a trial's global routes before the
   second repair round was added
 - SRAM address and mask pins: the new layout was placed with one buf_8 beside each pin (flow of 2f6916d), which gave
@@ -83,8 +87,8 @@ times them with the typical view.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clk_core setup at ss, 1.60 V, 100 C | 12.8 ns, 0.4 ns uncertainty, 5% OCV | new layout (RTL c46ebdf, flow of 7104d02 with the route stage of 8bcb844): +0.051 ns placed, +0.124 ns after the tree (estimated wires), +0.026 ns after two repair rounds on the global routes; not yet extracted. Earlier layout (RTL df32996): sign-off +0.096 ns on the sixth ECO pass (flow of 9727333) | runs/layout_c46ebdf.rst; runs/route.rst; runs/signoff.csv |
-| hold at ff, 50 ps uncertainty | no violation | new layout: +0.037 ns after the tree, +0.050 ns after repair on the global routes. Earlier layout: sign-off +0.051 ns at ff | runs/layout_c46ebdf.rst; runs/signoff.csv |
+| clk_core setup at ss, 1.60 V, 100 C | 12.8 ns, 0.4 ns uncertainty, 5% OCV | new layout (RTL c46ebdf, flow of 7104d02 with the route stage of 8bcb844): +0.051 ns placed, +0.124 ns after the tree (estimated wires), +0.026 ns after two repair rounds on the global routes, -1.174 ns extracted after detailed route (before the ECO pass, which has not run). Earlier layout (RTL df32996): sign-off +0.096 ns on the sixth ECO pass (flow of 9727333) | runs/layout_c46ebdf.rst; runs/route.rst; runs/signoff.csv |
+| hold at ff, 50 ps uncertainty | no violation | new layout: +0.037 ns after the tree, +0.050 ns after repair on the global routes, -0.184 ns at ff (-0.362 ns at ss) extracted after detailed route. Earlier layout: sign-off +0.051 ns at ff | runs/layout_c46ebdf.rst; runs/signoff.csv |
 | clk_rx | 16.0 ns | +4.58 ns placed | runs/placement.rst, run 4 |
 | scan shift | 25 MHz, 40 ns | all eight chains shift in simulation of the earlier layout's signed-off netlist (12_eco_ant, flow of 9727333); the new layout's placement holds all eight chains (floorplan check) | make signoff; runs/route.rst |
 | port budgets | desc/sts 4.5, rdreq/rdat 5.8, rx 8.0 of 16, pdu 6.4 ns | SDC holds them (early sign-off sdc PASS) | build of the ci target |
@@ -93,7 +97,7 @@ times them with the typical view.
 | 8 KB PDU with both digests | at most 1,031 cycles | 1,031, the worst of the sustained PDUs and of one PDU from a single scatter entry at each host address modulo 8 (RTL c46ebdf); 1,032 beats in 1,032 cycles from two 4 KB entries | bench test=workload |
 | starting utilization | 46% at 1.5:1 | frozen outline, core 3,073.26 x 2,048.16 um, die 3,103.62 x 2,075.36 um: 46.0% for the frozen netlist, 46.1% for RTL c46ebdf | runs/placement.rst, run 4; runs/layout_c46ebdf.rst |
 | standard cells | about 36,000 (size check: at most 1.5 times) | 93,315 synthesized (88,923 without buffers and ties), RTL c46ebdf, BURST_SLOTS 8; listed miss | runs/layout_c46ebdf.rst; signoff/pending |
-| routing layers | signals li1 to met4, met5 power only | earlier layout: detailed route on met1 to met4, sign-off routing passes (flow of 9727333); new layout detailed route on met1 to met4 started, not finished | runs/route.rst; runs/signoff.csv; runs/layout_c46ebdf.rst |
+| routing layers | signals li1 to met4, met5 power only | earlier layout: detailed route on met1 to met4, sign-off routing passes (flow of 9727333); new layout: detailed route on met1 to met4 with no violation (flow of 8bcb844) | runs/route.rst; runs/signoff.csv; runs/layout_c46ebdf.rst |
 | global route | no overflow | new layout: 0 at 43.85% of met1 to met4 after the route stage's repairs (adjustments 0.40 and 0.30 on met1 and met2; with 0.45 and 0.35 it overflowed by 101, and by 71 with routability-driven placement); earlier layout: 0 after the tree (route runs 1 and 2) | runs/layout_c46ebdf.rst, runs/route.rst |
 | static IR drop | within 3% per rail, 6 mW per SRAM | earlier layout: sign-off ir passes (flow of 9727333); new layout not yet judged | runs/route.rst |
 | hold buffers | under 8% of standard-cell area | earlier layout: 1.32% (2,715 buffers, 13,633 um2) on its signed-off database; new layout not yet measured | runs/clock_tree.rst; runs/route.rst |
