@@ -167,9 +167,27 @@ if {$estimated && $wire_scale != 1.0} {
     set_wire_rc -signal -layer met1
     puts "eco: estimated signal wires at $wire_scale times met1's resistance and capacitance"
 }
+# A net that an input port edit cut short keeps its name and would take back its old extracted wire
+# (the clk_core net from the pin to the root buffer, 1.98 ns of slew at ss, on a net that is now
+# 5 um long): the extraction is read without such nets, which keep their estimates.
+set port_nets {}
+proc spef_file {corner} {
+    set spef $::flow_dir/${::from}_$corner.spef
+    if {![llength $::port_nets]} { return $spef }
+    set filtered $::flow_dir/${::to}_without_ports_$corner.spef
+    exec awk -v nets=[join $::port_nets " "] {
+        BEGIN { n = split(nets, list, " "); for (i = 1; i <= n; i++) want[list[i]] = 1 }
+        /^\*D_NET/ { in_map = 0; skip = ($2 in index_of) || ($2 in want) }
+        /^\*NAME_MAP/ { in_map = 1 }
+        in_map && NF == 2 && ($2 in want) { index_of[$1] = 1 }
+        !skip { print }
+        skip && /^\*END/ { skip = 0 }
+    } $spef > $filtered
+    return $filtered
+}
 proc read_parasitics {} {
     if {$::estimated} { estimate_parasitics -placement }
-    foreach corner {ss ff} { read_spef -corner $corner $::flow_dir/${::from}_$corner.spef }
+    foreach corner {ss ff} { read_spef -corner $corner [spef_file $corner] }
     set ::parasitics_stale 0
     # Read again after a split, the extraction names loads that the split moved to new nets: one
     # warning (STA-1651) for each, which the count below replaces.
@@ -273,6 +291,7 @@ proc repair_electrical {{margin 0}} {
         set split {}
         foreach name $pins {
             set pin [get_pins -quiet $name]
+            if {![llength $pin] && [llength [get_ports -quiet $name]]} { lappend left "$name (port)"; continue }
             if {![llength $pin]} { error "repair electrical: no pin $name" }
             set net [get_nets -quiet -of_objects $pin]
             if {![llength $net]} { error "repair electrical: pin $name has no net" }
@@ -417,6 +436,7 @@ foreach fix $fixes {
         insert_buffer -buffer_cell $master -net [get_nets [[$bterm getNet] getName]] \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
             -buffer_name ${target}_port_buffer -net_name ${target}_port_buffered
+        lappend port_nets [[$bterm getNet] getName]
         puts "eco: $master at port $target"
     } elseif {$target eq "design"} {
         # The test pins are held by case analysis in each mode, and repair skips a held net: their
