@@ -107,3 +107,38 @@ route stage of 8bcb844), with placement estimates, since the stage writes no ext
 
 The read paths have +1.283 to +2.251 ns at ss and +2.303 to +2.582 ns at ff with the planned 3 ns of access. These
 are still estimates: extracted figures need the routed database.
+
+On the extraction of the routed final database
+----------------------------------------------
+
+scripts/check_sram.tcl run by hand on the new layout's final database (CHECK_DB=build/flow/6_final.odb, with its
+6_final_ss.spef and 6_final_ff.spef beside it; flow of 7104d02, route stage of 8bcb844), before the ECO pass. That
+extraction lacks the wires of 598 nets whose antenna diodes the antenna stage placed for the ECO pass to route; no SRAM
+address, mask or read data net is among the paths below::
+
+    check sram: build/flow/6_final.odb, extraction (6_final_ss.spef, _ff.spef), pin limit 0.075 ns, access 3.0 ns
+    check sram: ss, address and mask pins: worst 0.071 ns at u_intake.u_task_store_1.u_macro/addr0[0], 123 of 123 above the view's 0.04 ns
+    check sram: ff, address and mask pins: worst 0.031 ns at u_intake.u_task_store_1.u_macro/addr0[0], 0 of 123 above the view's 0.04 ns
+    check sram: ss, read path from u_intake.u_task_store_2.u_macro: setup slack 2.444 ns at u_intake.hold[95]$_DFFE_PP_/D
+    check sram: ss, read path from u_walker.u_list_store_2.u_macro: setup slack 3.315 ns at u_walker.raw_entry[64]$_DFF_P_/D
+    check sram: ff, read path from u_intake.u_task_store_2.u_macro: setup slack 2.624 ns at u_intake.hold[95]$_DFFE_PP_/D
+    check sram: ff, read path from u_walker.u_list_store_2.u_macro: setup slack 2.842 ns at u_walker.raw_entry[64]$_DFF_P_/D
+    check sram: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - extracted, final database before the ECO pass
+     - ss
+     - ff
+   * - worst address or mask pin slew
+     - 0.071 ns (123 of 123 pins above 0.04 ns)
+     - 0.031 ns (none above 0.04 ns)
+   * - SRAM read paths, 3 ns access, setup slack
+     - +2.444 to +3.315 ns
+     - +2.624 to +2.842 ns
+
+The pins stay within the flow's 0.075 ns and over the views' characterized 0.04 ns at ss on all 123 pins; the waiver in
+signoff/napoli_wde.toml covers that remainder. The read paths meet setup with the planned access at both corners,
+with more slack than the placement estimates gave (+1.283 ns at ss). The database that sign-off will read is the ECO
+pass's, whose own extraction these figures do not yet come from.
