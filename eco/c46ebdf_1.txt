@@ -2,6 +2,11 @@
 # extraction (flow/eco.tcl reads this list; make eco). It also routes the wires of the antenna
 # stage's diodes and puts the fill back.
 #
+# Every signal net is routed again from its guides: routed around the old wires, this pass's 1,945
+# changed nets started the detailed router at 157,318 violations, and eight iterations (2.5 hours
+# on 14 threads) left 24,685, where the first detailed route of all nets took 45 minutes.
+route all
+#
 # The clock root buffer of clk_core stands 1,522 um from the pin on the west edge, as on the earlier
 # layout, where that wire had 2.1 ns of slew at ss against the limit of 1.5 ns: a clock buffer goes
 # in at the pin.

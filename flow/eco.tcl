@@ -12,6 +12,9 @@
 #                                a driver of its own: a copy of the driver when MASTER is its cell
 #                                (a tie cell), or else a MASTER buffer fed from the net
 #   reroute PIN                  route the net on this pin again, from its guides
+#   route all                    route every signal net again from its guides, with the fill placed
+#                                first, as the first detailed route did, in place of routing only
+#                                the nets whose pins changed or moved around the old wires
 #   parasitics placement [SCALE] nets that the repairs change are estimated from placement, with the
 #                                signal wire's resistance and capacitance times SCALE (1 if not
 #                                given); without this line they have no wire parasitics in the
@@ -141,6 +144,7 @@ foreach line [split [read $handle] \n] {
     } elseif {$kind eq "repair" && $what eq "electrical" && [llength $words] == 3 && [string is double -strict $value]
               && $value >= 0 && $value < 0.5} {
     } elseif {$kind eq "reroute" && [llength $words] == 2} {
+    } elseif {$kind eq "route" && $what eq "all" && [llength $words] == 2} {
     } else {
         error "ECO list: cannot read '$line'"
     }
@@ -392,7 +396,7 @@ set index 0
 set reroute {}
 foreach fix $fixes {
     lassign $fix kind target master
-    if {$kind eq "parasitics"} continue
+    if {$kind in {parasitics route}} continue
     if {$kind ni {split resize} && $parasitics_stale} { read_parasitics }
     if {$kind eq "resize"} {
         set inst [$block findInst $target]
@@ -630,6 +634,20 @@ foreach net $reroute { if {$net ni $touched} { lappend touched $net } }
 foreach net $touched { if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] } }
 puts "eco: [dict size $moved] instances new, resized or moved, [llength $touched] nets to route again"
 global_route -end_incremental
+
+# With 'route all', every signal net loses its wires and is routed from its guides (the touched
+# nets' new ones, the others' from the route stage), with the fill in place first.
+if {[llength [lsearch -all -exact -index 0 $fixes route]]} {
+    set cleared 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire]; incr cleared }
+    }
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+    filler_placement [lsort -decreasing -dictionary [lsearch -all -inline -regexp $approved {^sky130_fd_sc_hd__(decap|fill)_[0-9]+$}]]
+    check_placement
+    global_connect
+    puts "eco: every signal net routed again from its guides ($cleared nets lost their wires), fill placed first"
+}
 
 set drc_report $flow_dir/reports/${to}_drc.rpt
 set routing [route_again $drc_report]
