@@ -12,9 +12,10 @@
 #                                a driver of its own: a copy of the driver when MASTER is its cell
 #                                (a tie cell), or else a MASTER buffer fed from the net
 #   reroute PIN                  route the net on this pin again, from its guides
-#   route all                    route every signal net again from its guides, with the fill placed
-#                                first, as the first detailed route did, in place of routing only
-#                                the nets whose pins changed or moved around the old wires
+#   route all                    route every signal net again, as the route stages did: all wires go
+#                                before a global route of the whole design, and the fill goes in
+#                                before the detailed router, in place of routing only the nets whose
+#                                pins changed or moved around the old wires
 #   parasitics placement [SCALE] nets that the repairs change are estimated from placement, with the
 #                                signal wire's resistance and capacitance times SCALE (1 if not
 #                                given); without this line they have no wire parasitics in the
@@ -226,6 +227,20 @@ proc snapshot {block} {
     return [list $insts $nets]
 }
 lassign [snapshot $block] insts_before nets_before
+# The global router counts no net that has detailed wires: in a new session its grid holds only
+# the nets without wires (on the final database, 598 nets and 6.77% of the resources), so that the
+# changed nets' guides ignore every other net. With 'route all', every signal net loses its wires
+# here and the whole design is routed globally, as in the route stage, before the incremental
+# route of the edits; the detailed router then takes every net from those guides.
+set route_all [llength [lsearch -all -exact -index 0 $fixes route]]
+if {$route_all} {
+    set cleared 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire]; incr cleared }
+    }
+    puts "eco: every signal net to be routed again ($cleared nets lost their wires)"
+    global_route -congestion_iterations 50 -allow_congestion -verbose
+}
 global_route -start_incremental
 
 # With estimates, any edit of the database outside a repair (taking out fill, a split, a resize)
@@ -635,18 +650,13 @@ foreach net $touched { if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net
 puts "eco: [dict size $moved] instances new, resized or moved, [llength $touched] nets to route again"
 global_route -end_incremental
 
-# With 'route all', every signal net loses its wires and is routed from its guides (the touched
-# nets' new ones, the others' from the route stage), with the fill in place first.
-if {[llength [lsearch -all -exact -index 0 $fixes route]]} {
-    set cleared 0
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire]; incr cleared }
-    }
+# With 'route all', the fill goes in ahead of the detailed router, as in the first detailed route.
+if {$route_all} {
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
     filler_placement [lsort -decreasing -dictionary [lsearch -all -inline -regexp $approved {^sky130_fd_sc_hd__(decap|fill)_[0-9]+$}]]
     check_placement
     global_connect
-    puts "eco: every signal net routed again from its guides ($cleared nets lost their wires), fill placed first"
+    puts "eco: every signal net routed from the new global routes, fill placed first"
 }
 
 set drc_report $flow_dir/reports/${to}_drc.rpt
