@@ -287,3 +287,23 @@ uncertainty; placed figures use estimated wires and ideal clocks. A dash means t
      - 0 violations, 274 antenna nets
      - -
      - layout_c46ebdf.rst
+   * - new layout, whole sign-off run on the final database before the ECO pass (flow of 8bcb844)
+     - c46ebdf
+     - sign-off (SIGNOFF FAIL; not recorded)
+     - -1.180
+     - -51.2
+     - -0.122 (ff), -0.169 (ss)
+     - 0
+     - hvtp, nwell (decap gaps before fill), 1 npc.2; 598 diode nets open
+     - 1,064,800
+     - layout_c46ebdf.rst
+   * - new layout, ECO pass of eco/c46ebdf_1.txt (flow of d87fea0, then f4673ec with route all)
+     - c46ebdf
+     - detailed route of the ECO pass (not finished)
+     - -0.375 extracted and estimated after the repairs
+     - -6.0
+     - -0.112 (ss), -0.103 (ff), same reading
+     - -
+     - 24,685 after 8 iterations keeping the old wires; 25,155 after 6 iterations routing all nets from the old guides (both stopped)
+     - -
+     - layout_c46ebdf.rst

@@ -232,5 +232,97 @@ within 3% of or over a limit, 271 drivers resized, 48 nets buffered) and then st
 
     Error: eco.tcl, 441 repair electrical: no pin clk_core
 
-repair_electrical takes each violating pin for an instance pin, and the clk_core port is not one. That is a fault
-of flow/eco.tcl, not yet mended, and the pass, sign-off and the hand-off views of this layout have not run.
+repair_electrical took each violating pin for an instance pin, and the clk_core port is not one. The port was
+listed because the extraction, read again after the first round, gave the net ``clk_core`` (cut to 5 um by the new
+buffer) back its old wire from the pin to the root buffer: 1.98 ns and 0.46 pF. flow/eco.tcl (d87fea0) now reads the
+extraction without the nets of port edits, which keep their placement estimates, and leaves a port in the list to
+the port edit.
+
+Whole sign-off run on the final database, before the ECO pass
+-------------------------------------------------------------
+
+`signoff run signoff/napoli_wde.toml -j 4 -D stage=6_final` (its own output folder, not recorded), on the final
+database and a GDS streamed from its DEF as `make gds` does. This is not the database that sign-off is meant to read:
+the antenna stage leaves the wires of its diodes, and the fill, to the ECO pass. It shows what that pass has to
+mend::
+
+    FAIL  routing      fail opens: 598 of 107167 signal nets open: desc_data[44] (hold25205/A on li1 ... does not reach port desc_data[44]) ...
+    FAIL  drc          rule/hvtp.1: 5490, rule/hvtp.2: 5494, rule/nwell.1: 5490, rule/nwell.2a: 42574, rule/npc.2: 1 at (1180.44, 485.36)
+    FAIL  lvs          fail opens: 599 opens: VPWR is in 3599 pieces, the smallest with _075289_/VPB (782.23, 431.12), ...
+    FAIL  parasitics   598 of 107165 loaded nets have no or partial parasitics (unrouted or open?)
+    FAIL  electrical   slew/func/ss_100C_1v60: 4881 pins over; worst ANTENNA_13805/DIODE 13.8 ns (at most 1.5)
+                       capacitance/func/ss_100C_1v60: 131 pins over; worst clk_core 464.1 fF (at most 353.4)
+    FAIL  slack        setup/func/ss_100C_1v60: -1.1801 ns, u_arbiter.current_slot[0]$_DFFE_PP_/Q to u_arbiter.cmd_itt[6]$_DFFE_PP_/D; 245 of 35451 endpoints miss
+                       hold/func/ff_n40C_1v95: -0.12198 ns, scan_in[4] to u_realign.g_buffer[13].stored[33]$_DFF_P_/SCD; 31 of 35429 endpoints miss
+    FAIL  clocks       port_skew/func/ss_100C_1v60/clk_core: 0.69364 ns (at most 0.5), u_egress.pdu_data[24]$_DFF_PN0_/CLK at 4.798, mean 5.491; 74 of 592 port registers over
+    OPEN  size         cells: 88923 cells (at most 54000), buffers and ties aside; 36000 planned
+    FAIL  record       (runs/signoff.csv is of the earlier layout)
+    SIGNOFF FAIL napoli_wde (not signed off): 21 passed; failed: routing, drc, lvs, parasitics, slack, clocks, electrical, record; open: size
+
+The 598 open nets are those of the antenna stage's diodes, and they are also the parasitics misses, the LVS opens
+other than VPWR, and the diodes' slew misses. The well and implant rules and the VPWR pieces follow from the 13,681
+decaps that the antenna stage took out, which left gaps in the rows' n-well until the fill goes back in. The flow's
+extraction read the same setup (-1.174 ns) as sign-off's (-1.180 ns). The port skew (0.694 ns against 0.5 ns) and
+the npc.2 spacing at (1180.44, 485.36) are not mended by any step of the ECO pass as it stands, and remain to be
+read on its database. Checks that passed: lock, design, structure, bench, crossings, equiv, antenna, placement,
+coverage, grid, corners, power, ir, macros, exceptions, constrained, sdc, gatesim, rtl, mutants, goals.
+
+ECO pass: detailed route around the old wires
+---------------------------------------------
+
+With that fault mended, the pass of eco/c46ebdf_1.txt ran its edits and repairs in 30 minutes: three electrical
+rounds (5,190, 2,195 and 30 pins within 3% of or over a limit; 277 drivers resized, 75 nets buffered), setup repair
+to +0.034 ns and hold repair to +0.051 ns on the repairs' own estimates, which read -0.375 ns setup and -0.112 ns
+hold at ss once the extraction was read again for the unchanged nets::
+
+    eco: before, extracted, ss setup WNS -1.174 ns TNS -50.695 ns, hold WNS -0.362 ns TNS -1.262 ns
+    eco: after the edits, extracted and estimated, ss setup WNS -0.375 ns TNS -6.027 ns, hold WNS -0.112 ns TNS -0.525 ns
+    eco: after the edits, extracted and estimated, ff setup WNS 2.400 ns TNS 0.000 ns, hold WNS -0.103 ns TNS -1.171 ns
+    eco: 1426 instances new, resized or moved, 1945 nets to route again
+
+The detailed router, routing those 1,945 nets and the diodes' nets around the wires that the rest kept, did not
+converge in time to serve::
+
+    iteration 0   157,318 violations   (17 minutes)
+    iteration 1    83,017
+    iteration 2    73,545
+    iteration 3    49,251   (23 minutes; 29,710 met1 and 7,766 met2 shorts)
+    iteration 7    24,685   (2.5 hours after the route began, about 20 minutes an iteration on 14 threads)
+
+The first detailed route of every net from the guides took 45 minutes to none. The run was stopped, and the list
+now has `route all` (flow/eco.tcl): after the edits and the incremental global route, every signal net loses its
+wires and the router takes them all from their guides, with the fill placed first, as the first detailed route did.
+
+ECO pass: every net from its guides
+-----------------------------------
+
+The same pass with `route all` in its first form (flow of f4673ec: the wires of every signal net taken away after the
+incremental global route, the other nets on their guides from the route stage) repeated the edits and repairs to the
+same figures, took the wires of 100,614 signal nets away, placed 129,213 fill cells and started the detailed router,
+again on 14 threads::
+
+    eco: every signal net routed again from its guides (100614 nets lost their wires), fill placed first
+    iteration 0   184,185 violations   (13 minutes; 98,960 met1 shorts, 25,435 met2 shorts)
+    iteration 1   129,482              (12 minutes)
+    iteration 2   121,910              (11 minutes)
+    iteration 3    56,290              (17 minutes)
+    iteration 4    33,392              (12 minutes)
+    iteration 5    25,155
+
+against 110,616, 62,759, 58,420, 12,566, 1,821 and 212 in the first detailed route. It was stopped there.
+
+Both ECO routes started from far more violations than the first detailed route, although the edits touch 1,945
+nets. The ECO session called `global_route -start_incremental` without a global route of its own, and a probe on the
+final database (a new session, fill removed, the same layers and adjustments) showed why: the global router's grid
+held nothing::
+
+    [INFO GRT-0096] Final congestion report:
+    Total          1539955             0            0.00%             0 /  0 /  0
+    [INFO GRT-0014] Routed nets: 0
+
+A full global route in such a session routes only the nets without wires (598 nets, 6.77% of the resources, 15
+overflow), so the changed nets' guides were made as if no other net were there. `route all` (flow of a416469) now
+takes every signal net's wires away before anything else, routes the whole design globally as the route stage does
+(-congestion_iterations 50 -allow_congestion), makes the edits and repairs on that grid with the incremental route,
+places the fill and then routes every net in detail. That run was in its global route's congestion iterations when
+this record was last written; its result, and sign-off on it, are not recorded here.

@@ -21,8 +21,8 @@ read paths with the planned 3 ns of access and places each read data capture reg
 every SRAM address and mask pin from a buffer beside the macro, and writes the hand-off SPEF of each corner and the
 SDC of each mode. A new layout of that RTL, rebuilt from an empty build folder with the flow of 8bcb844, passed
 global route without overflow and with timing met on the global routes, and was routed in detail without violation;
-its extracted setup misses by 1.174 ns, and the ECO pass, sign-off and the hand-off views of it are still to run
-(see Open).
+its extracted setup misses by 1.174 ns. A whole sign-off run on that final database, before its ECO pass, ended
+SIGNOFF FAIL, and the ECO pass, sign-off of its database and the hand-off views are still to run (see Open).
 
 The last signed-off layout is of the RTL before these changes (frozen at df32996): `make signoff
 SIGNOFF_ARGS=--record` on a clean rebuild with the flow of commit 9727333 ended SIGNOFF PASS with 28 checks, setup
@@ -43,28 +43,39 @@ Closed:
   constrained, exceptions, sdc and taps in both modes (new layout, flow of 4a41f62)
 - the four-state reset check on the RTL and the synthesized netlist; scan shift through all eight chains on the
   placed netlist; the floorplan check on the new layout's placement (all chains, halo, 40 um macro spacing)
-- SRAM read paths with 3 ns of access meet setup after placement of the new layout (+1.11 to +2.26 ns at ss,
-  estimated wires, runs/sram_paths.rst); on the frozen netlist they had missed by up to 1.37 ns
+- SRAM read paths with 3 ns of access meet setup on the extraction of the new layout's routed final database
+  (+2.444 ns at ss and +2.624 ns at ff at worst, runs/sram_paths.rst); on the frozen netlist they had missed by up
+  to 1.37 ns
 - the outline frozen at RTL freeze, now fixed in the floorplan script, held by goals in signoff/napoli_wde.toml
 
 Open:
 - the new layout is not signed off. Rebuilt with the flow of 7104d02 (route stage of 8bcb844): setup +0.051 ns
   placed, +0.124 ns after the tree, hold +0.037 ns at ff; global route with 0.40 and 0.30 on met1 and met2 has no
   overflow (43.85% use), and two repair rounds on the global routes leave setup +0.026 ns at ss and hold +0.050 ns,
-  with 21,530 antenna diodes (runs/layout_c46ebdf.rst). Detailed route (14 threads, 45 minutes) ends with no
-  violation and 274 antenna nets; the final database's extraction, before the new diodes' wires, reads setup
-  -1.174 ns (TNS -50.7 ns) at ss, hold -0.362 ns at ss and -0.184 ns at ff. The ECO pass of eco/c46ebdf_1.txt
-  (clkbuf_16 at the clk_core pin, whose root buffer stands 1,522 um away, repair on the extraction, the diodes'
-  wires and the fill) stops in its electrical repair, which takes the clk_core port for an instance pin ("no pin
-  clk_core", flow/eco.tcl); that fault is not mended. Still to run: that pass, `make signoff
-  SIGNOFF_ARGS=--record` and the hand-off views from the signed-off database, so no whole-run verdict, extracted
-  SRAM pin slew or extracted SRAM read-path slack of the new layout exists yet. The SRAMs block met1 to met4, so nets between the macro tiers go
-  through the 40 um channels or round the tiers: one such net read -3.977 ns on a trial's global routes before the
-  second repair round was added
-- SRAM address and mask pins: the new layout was placed with one buf_8 beside each pin (flow of 2f6916d), which gave
-  0.064 to 0.085 ns at ss on estimated wires; the flow of 7399440 adds a buf_4 driving each of them, which reads
-  0.069 ns at ss and 0.031 ns at ff on the same global placement, within the flow's 0.075 ns. No extracted figure
-  exists yet. The remainder over the views' characterized 0.04 ns at ss stays listed in signoff/napoli_wde.toml
+  with 21,530 antenna diodes. Detailed route (14 threads, 45 minutes) ends with no violation and 274 antenna nets;
+  the final database's extraction, before the antenna stage's diode wires, reads setup -1.174 ns (TNS -50.7 ns) at
+  ss, hold -0.362 ns at ss and -0.184 ns at ff (runs/layout_c46ebdf.rst)
+- whole sign-off run on that final database, before its ECO pass (not recorded in runs/signoff.csv): SIGNOFF FAIL,
+  21 checks passed; routing, lvs and parasitics fail on the 598 nets whose diodes await the ECO pass's wires; drc on
+  n-well and hvtp rules where the antenna stage took 13,681 decaps out ahead of the fill, and one npc.2 spacing at
+  (1180.44, 485.36); slack at -1.180 ns setup (ss) and -0.122 ns hold (ff); electrical on the diodes' open nets and
+  the clk_core pin's 464 fF; clocks on port skew, 0.694 ns against 0.5 ns (74 of 592 port registers); record, since
+  runs/signoff.csv is of the earlier layout; size open
+- the ECO pass (eco/c46ebdf_1.txt: clkbuf_16 at the clk_core pin, repair on the extraction) has no result yet. Its
+  electrical repair stopped on the clk_core port until flow/eco.tcl read the extraction without the port edit's
+  net (d87fea0); its edits and repairs then read -0.375 ns setup and -0.112 ns hold at ss on extraction and
+  estimates. Its detailed route was stopped twice without converging (24,685 violations after eight iterations
+  keeping the old wires; 25,155 after six with every net on the old guides), because a new session's global router
+  holds no net with wires, so the changed nets' guides ignored every other net. With `route all` (a416469) the
+  pass now routes the whole design globally first; that run has not finished. Still to run after it: `make signoff
+  SIGNOFF_ARGS=--record` and `make handoff` on its database. The port skew and the npc.2 spacing above are mended
+  by no step of the pass and remain to be read on its database
+- the SRAMs block met1 to met4, so nets between the macro tiers go through the 40 um channels or round the tiers:
+  one such net read -3.977 ns on a trial's global routes before the route stage's second repair round was added
+- SRAM address and mask pins: each is driven by a buf_8 beside the pin fed from a buf_4 beside it (flow of
+  7399440). On the extraction of the new layout's routed final database they read at most 0.071 ns at ss and
+  0.031 ns at ff, within the flow's 0.075 ns; all 123 pins stay over the views' characterized 0.04 ns at ss, which
+  the waiver in signoff/napoli_wde.toml covers (runs/sram_paths.rst). The ECO pass's database is not yet read
 - standard cells are 93,315 against the planned 36,000 (size check, signoff/pending); an area-oriented mapping of
   the frozen RTL came to 67,930 but missed placed setup by 6.8 ns (runs/trial_synthesis.rst)
 - the SRAMs are black boxes to DRC and LVS (the kit's macros; their pins, spacing and shorts to their metal are
@@ -87,8 +98,8 @@ times them with the typical view.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clk_core setup at ss, 1.60 V, 100 C | 12.8 ns, 0.4 ns uncertainty, 5% OCV | new layout (RTL c46ebdf, flow of 7104d02 with the route stage of 8bcb844): +0.051 ns placed, +0.124 ns after the tree (estimated wires), +0.026 ns after two repair rounds on the global routes, -1.174 ns extracted after detailed route (before the ECO pass, which has not run). Earlier layout (RTL df32996): sign-off +0.096 ns on the sixth ECO pass (flow of 9727333) | runs/layout_c46ebdf.rst; runs/route.rst; runs/signoff.csv |
-| hold at ff, 50 ps uncertainty | no violation | new layout: +0.037 ns after the tree, +0.050 ns after repair on the global routes, -0.184 ns at ff (-0.362 ns at ss) extracted after detailed route. Earlier layout: sign-off +0.051 ns at ff | runs/layout_c46ebdf.rst; runs/signoff.csv |
+| clk_core setup at ss, 1.60 V, 100 C | 12.8 ns, 0.4 ns uncertainty, 5% OCV | new layout (RTL c46ebdf, flow of 7104d02 with the route stage of 8bcb844): +0.051 ns placed, +0.124 ns after the tree (estimated wires), +0.026 ns after two repair rounds on the global routes, -1.174 ns extracted after detailed route (sign-off's run on that database: -1.180 ns), -0.375 ns on the ECO pass's extraction and estimates after its repairs (its route has not finished). Earlier layout (RTL df32996): sign-off +0.096 ns on the sixth ECO pass (flow of 9727333) | runs/layout_c46ebdf.rst; runs/route.rst; runs/signoff.csv |
+| hold at ff, 50 ps uncertainty | no violation | new layout: +0.037 ns after the tree, +0.050 ns after repair on the global routes, -0.184 ns at ff (-0.362 ns at ss) extracted after detailed route (sign-off's run on that database: -0.122 ns at ff, -0.169 ns at ss). Earlier layout: sign-off +0.051 ns at ff | runs/layout_c46ebdf.rst; runs/signoff.csv |
 | clk_rx | 16.0 ns | +4.58 ns placed | runs/placement.rst, run 4 |
 | scan shift | 25 MHz, 40 ns | all eight chains shift in simulation of the earlier layout's signed-off netlist (12_eco_ant, flow of 9727333); the new layout's placement holds all eight chains (floorplan check) | make signoff; runs/route.rst |
 | port budgets | desc/sts 4.5, rdreq/rdat 5.8, rx 8.0 of 16, pdu 6.4 ns | SDC holds them (early sign-off sdc PASS) | build of the ci target |
@@ -102,9 +113,9 @@ times them with the typical view.
 | static IR drop | within 3% per rail, 6 mW per SRAM | earlier layout: sign-off ir passes (flow of 9727333); new layout not yet judged | runs/route.rst |
 | hold buffers | under 8% of standard-cell area | earlier layout: 1.32% (2,715 buffers, 13,633 um2) on its signed-off database; new layout not yet measured | runs/clock_tree.rst; runs/route.rst |
 | approved cells | no other instance in any netlist or database | earlier layout: synthesized, final and all eleven ECO netlists and the signed-off database pass check-cells (flow of 9727333); new layout's synthesized and placed netlists pass in make ci | make signoff; make ci |
-| sign-off | SIGNOFF PASS | not signed off at RTL c46ebdf. Earlier layout (RTL df32996): SIGNOFF PASS, 28 checks, from `make signoff` on a clean rebuild (flow of 9727333) | runs/signoff.csv; runs/route.rst |
-| SRAM read paths | setup met with 3 ns of access at ss and ff | new layout placed: +1.11 to +2.26 ns at ss (estimated wires; estimate, typical-only SRAM view) | runs/sram_paths.rst |
-| SRAM address and mask pins | views characterized to 0.04 ns; flow limit 0.075 ns | flow of 7399440 on the new layout's global placement: at most 0.069 ns at ss and 0.031 ns at ff on estimated wires (make check-sram passes); not yet read on an extracted layout | runs/sram_paths.rst |
+| sign-off | SIGNOFF PASS | not signed off at RTL c46ebdf: a whole run on the new layout's final database before its ECO pass ended SIGNOFF FAIL (routing, drc, lvs, parasitics, slack, clocks, electrical, record; size open). Earlier layout (RTL df32996): SIGNOFF PASS, 28 checks, from `make signoff` on a clean rebuild (flow of 9727333) | runs/signoff.csv; runs/route.rst |
+| SRAM read paths | setup met with 3 ns of access at ss and ff | new layout, extraction of the routed final database before its ECO pass: +2.444 to +3.315 ns at ss, +2.624 to +2.842 ns at ff (make check-sram's 3 ns access; the sign-off command's figures rest on the typical-only view and are estimates) | runs/sram_paths.rst |
+| SRAM address and mask pins | views characterized to 0.04 ns; flow limit 0.075 ns | new layout, extraction of the routed final database before its ECO pass: at most 0.071 ns at ss (all 123 pins over 0.04 ns, waived) and 0.031 ns at ff (check_sram.tcl passes) | runs/sram_paths.rst |
 
 ## Layout of the repository
 
@@ -115,7 +126,7 @@ times them with the typical view.
 | model/ | reference model (SystemVerilog) and the two Murphi protocol models |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | the block's Tcl flow: synthesis, floorplan, scan, power grid, placement, clock tree, routing, ECO, hand-off |
-| eco/ | the new layout's ECO pass (c46ebdf_1.txt), and the fix lists of the six ECO passes on the earlier layout's routed database (fixes.txt to fixes_6.txt) and of their antenna stages (antenna.txt), which name that layout's instances, run at commit bbb07ac and are not part of the build |
+| eco/ | the new layout's ECO pass (c46ebdf_1.txt, with every net routed again), and the fix lists of the six ECO passes on the earlier layout's routed database (fixes.txt to fixes_6.txt) and of their antenna stages (antenna.txt), which name that layout's instances, run at commit bbb07ac and are not part of the build |
 | scripts/ | approved cell list, cell, floorplan, hold buffer, SRAM pin and read path, and layout picture scripts |
 | signoff/ | sign-off configuration, locked limits and the list of open items |
 | doc/ | specification, ports and registers, integration notes, design review, protocol models |
