@@ -324,5 +324,11 @@ A full global route in such a session routes only the nets without wires (598 ne
 overflow), so the changed nets' guides were made as if no other net were there. `route all` (flow of a416469) now
 takes every signal net's wires away before anything else, routes the whole design globally as the route stage does
 (-congestion_iterations 50 -allow_congestion), makes the edits and repairs on that grid with the incremental route,
-places the fill and then routes every net in detail. That run was in its global route's congestion iterations when
-this record was last written; its result, and sign-off on it, are not recorded here.
+places the fill and then routes every net in detail. That run's global route, with every net on the grid::
+
+    eco: every signal net to be routed again (106567 nets lost their wires)
+    Total          2694112       1194298           44.33%             2 /  2 / 17
+    [INFO GRT-0014] Routed nets: 107165
+
+against 43.85% and no overflow after the route stage's repairs. The run was in its edits and repairs when this
+record was last written; its detailed route, its result and sign-off on it are not recorded here.
