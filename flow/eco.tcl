@@ -230,8 +230,10 @@ lassign [snapshot $block] insts_before nets_before
 # The global router counts no net that has detailed wires: in a new session its grid holds only
 # the nets without wires (on the final database, 598 nets and 6.77% of the resources), so that the
 # changed nets' guides ignore every other net. With 'route all', every signal net loses its wires
-# here and the whole design is routed globally, as in the route stage, before the incremental
-# route of the edits; the detailed router then takes every net from those guides.
+# here, and after the edits the whole design is routed globally in one run, as in the route stage;
+# the detailed router then takes every net from those guides. (A global route of the whole design
+# before the edits, with the changed nets routed incrementally after them, sent 264 of them more
+# than 200 um round the congestion, net13684 from 734 um to 4,390 um, and setup read -3.511 ns.)
 set route_all [llength [lsearch -all -exact -index 0 $fixes route]]
 if {$route_all} {
     set cleared 0
@@ -239,9 +241,9 @@ if {$route_all} {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire]; incr cleared }
     }
     puts "eco: every signal net to be routed again ($cleared nets lost their wires)"
-    global_route -congestion_iterations 50 -allow_congestion -verbose
+} else {
+    global_route -start_incremental
 }
-global_route -start_incremental
 
 # With estimates, any edit of the database outside a repair (taking out fill, a split, a resize)
 # leaves them in a state that the next repair refuses (EST-0104): they are made after the fill
@@ -648,7 +650,13 @@ dict for {name pins} $nets_after {
 foreach net $reroute { if {$net ni $touched} { lappend touched $net } }
 foreach net $touched { if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] } }
 puts "eco: [dict size $moved] instances new, resized or moved, [llength $touched] nets to route again"
-global_route -end_incremental
+if {$route_all} {
+    file delete -force $flow_dir/reports/${to}_congestion.rpt
+    global_route -congestion_iterations 50 -allow_congestion -verbose \
+        -congestion_report_file $flow_dir/reports/${to}_congestion.rpt
+} else {
+    global_route -end_incremental
+}
 
 # With 'route all', the fill goes in ahead of the detailed router, as in the first detailed route.
 if {$route_all} {
