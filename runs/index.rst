@@ -307,3 +307,13 @@ uncertainty; placed figures use estimated wires and ideal clocks. A dash means t
      - 24,685 after 8 iterations keeping the old wires; 25,155 after 6 iterations routing all nets from the old guides (both stopped)
      - -
      - layout_c46ebdf.rst
+   * - new layout, ECO pass with a global route of the whole design before the edits (flow of a416469)
+     - c46ebdf
+     - ECO pass, detailed route and extraction
+     - -3.511 extracted (264 changed nets detoured)
+     - -103.0
+     - +0.031 (ss), +0.009 (ff)
+     - 17 edges
+     - 0 violations, 716 antenna nets
+     - -
+     - layout_c46ebdf.rst

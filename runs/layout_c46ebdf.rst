@@ -330,5 +330,36 @@ places the fill and then routes every net in detail. That run's global route, wi
     Total          2694112       1194298           44.33%             2 /  2 / 17
     [INFO GRT-0014] Routed nets: 107165
 
-against 43.85% and no overflow after the route stage's repairs. The run was in its edits and repairs when this
-record was last written; its detailed route, its result and sign-off on it are not recorded here.
+against 43.85% and no overflow after the route stage's repairs. The incremental global route of the edits stopped on
+that overflow (GRT-0116) until it was given the same allowance (flow of a416469 with -allow_congestion on the incremental route's
+end as well, a change not committed on its own; run again from the final database with 8 threads, 14 for the
+detailed router). The detailed route then converged as the first one did, in
+47 minutes::
+
+    iteration 0   110,030 violations
+    iteration 1    59,297
+    iteration 2    54,301
+    iteration 3    11,130
+    iteration 4     1,673
+    ...
+    last            0          (total wire length 8,596,431 um)
+
+    eco: after, extracted, ss setup WNS -3.511 ns TNS -103.010 ns, hold WNS 0.031 ns TNS 0.000 ns
+    eco: after, extracted, ff setup WNS 2.434 ns TNS 0.000 ns, hold WNS 0.009 ns TNS 0.000 ns
+    eco: 0 routing violations, 716 nets with antenna violations
+
+Hold is met at both corners, and setup is far worse than the repairs' reading of -0.375 ns. The worst path
+(u_arbiter.refund_valid to u_arbiter.setup_window[16]) passes place13684, a buf_4 loaded with 0.892 pF and 3.4 ns
+of slew; the extraction has 3,923 pins over the slew limit and 117 over the capacitance limit. A comparison of each
+net's routed length on the two databases (net length from the database's wires, by name) found why: 264 nets are
+more than 200 um longer than on the final database, net13684 from 734 um to 4,390 um and window_slot[1] from
+1,674 um to 7,718 um, with the same pin bounding box. They are nets that the edits changed, which the incremental
+global route put on a grid already full with every other net (44.33% with 17 overflow edges) and sent round the
+congestion. The database of this run is not kept.
+
+With `route all`, no global route now runs before the edits; the whole design is routed globally once after them,
+with the route stage's layers, adjustments and iterations (flow of 6b630af), and the pass has one antenna round. On
+this run's extraction the port registers of clk_core had a mean clock arrival of 4.690 ns at ss (the buffer at the
+clk_core pin took 0.8 ns off), and two egress registers stood 0.495 ns before it, against 0.5 ns; the pass's list now
+puts a clkbuf_1 in front of each of their clock pins (scripts/port_latency.tcl, whose figure for the final database,
+0.693 ns, matches the whole sign-off run's 0.694 ns).
