@@ -5,7 +5,7 @@
 # The database and GDS that sign-off reads (signoff/napoli_wde.toml, [files]): the last stage of
 # the ECO chain below, or the final database while the chain is empty. The chain's stages are
 # FROM>TO>LIST>ANTENNA_ROUNDS (see eco: below).
-ECO_CHAIN := 6_final>7_eco>eco/c46ebdf_1.txt>1
+ECO_CHAIN := 6_final>7_eco>eco/c46ebdf_1.txt>0
 SIGNOFF_STAGE := $(if $(ECO_CHAIN),$(word 2,$(subst >, ,$(lastword $(ECO_CHAIN)))),6_final)
 
 # Detailed routing starts only when global routing leaves timing at least this close. The antenna

@@ -669,6 +669,8 @@ if {$route_all} {
 
 set drc_report $flow_dir/reports/${to}_drc.rpt
 set routing [route_again $drc_report]
+# the routed database before any antenna round, kept for a later stage if a round fails
+if {[info exists ::env(ECO_ANTENNA_ROUNDS)] && $::env(ECO_ANTENNA_ROUNDS) > 0} { write_db $flow_dir/${to}_routed.odb }
 
 # Rerouted long nets can break the antenna rules again: diodes, and the router once more. On
 # detailed routes the repair takes one iteration a round (GRT-0121). Each round is another pass of
@@ -679,7 +681,15 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set violating [check_antennas -report_file $report]
     if {!$violating} break
     # A diode needs a free site beside its gate, and decaps fill the rows: those beside the gates
-    # of violating nets come out first, as in the route stage (antenna.tcl).
+    # of violating nets come out first, as in the route stage (antenna.tcl). The fill cells (fill_1
+    # to fill_8, placed before the detailed route with 'route all', or by an earlier stage) are no
+    # decaps and left the diodes of 720 violating nets no room (DPL-0036): they all come out, and
+    # the fill is placed again after the rounds.
+    set fills 0
+    foreach inst [$block getInsts] {
+        if {[string match sky130_fd_sc_hd__fill_* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst; incr fills }
+    }
+    puts "eco: antenna round $round, $fills fill cells removed"
     set handle [open $report]
     set pins [regexp -all -inline -line {^\s*Pin:\s+(\S+)/\S+} [read $handle]]
     close $handle

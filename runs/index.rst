@@ -317,3 +317,13 @@ uncertainty; placed figures use estimated wires and ideal clocks. A dash means t
      - 0 violations, 716 antenna nets
      - -
      - layout_c46ebdf.rst
+   * - new layout, ECO pass with one global route after the edits and an antenna round (flow of 6b630af)
+     - c46ebdf
+     - antenna round of the ECO pass (stopped, DPL-0036)
+     - -0.375 extracted and estimated after the repairs
+     - -6.0
+     - -0.112 (ss), -0.103 (ff), same reading
+     - 0
+     - 0 violations, 720 antenna nets
+     - -
+     - layout_c46ebdf.rst

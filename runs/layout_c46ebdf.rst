@@ -363,3 +363,42 @@ this run's extraction the port registers of clk_core had a mean clock arrival of
 clk_core pin took 0.8 ns off), and two egress registers stood 0.495 ns before it, against 0.5 ns; the pass's list now
 puts a clkbuf_1 in front of each of their clock pins (scripts/port_latency.tcl, whose figure for the final database,
 0.693 ns, matches the whole sign-off run's 0.694 ns).
+ECO pass: one global route after the edits
+------------------------------------------
+
+A probe on the final database first tried to give a new session's global router the other nets without routing
+them again: the route stage's guide file read back (read_guides), then an incremental global route. The grid still
+held nothing (0.00% on met1 to met4, 107,165 nets read from the guides), so reading guides does not restore the
+usage, and `route all` stays the way to route an ECO's changed nets among the others.
+
+With the flow of 6b630af (one global route of the whole design after the edits, the route stage's settings, one
+antenna round, and the two clock buffers of the port skew in the list), run from the final database with 8 threads
+and 14 for the detailed router, the edits and repairs gave the same readings as before (1,428 instances new, resized
+or moved, 1,948 nets changed; -0.375 ns setup and -0.112 ns hold at ss on extraction and estimates), and the global
+route of the whole design ended without overflow::
+
+    Total          2694102       1213683           45.05%             0 /  0 /  0
+    [INFO GRT-0014] Routed nets: 107488
+
+The detailed route took 58 minutes and ended clean (total wire length 8,563,527 um)::
+
+    iteration 0   109,863 violations
+    iteration 1    60,426
+    iteration 2    56,726
+    iteration 3    11,673
+    iteration 4     1,844
+    iteration 5       393
+    ...            123, 82, 81, 81, 48, 30, 19, 19
+    last                0
+
+Its antenna check found 720 nets (987 pins) over the ratios; the route stage, which had put diodes in against its
+global routes before its detailed route, had found 274. The antenna round took 9,126 decaps out beside 3,126 gate
+pins, and the repair then stopped: 268 of its diodes found no site (DPL-0035, then DPL-0036, "Detailed placement
+failed"), because the fill placed before the detailed route also holds fill_1 to fill_8 cells, which the round did
+not take out. The stage wrote nothing, so its extraction was never read.
+
+The antenna round now takes every fill cell out before its repair (the fill goes in again after the rounds), and
+writes the routed database (7_eco_routed.odb) before the first round, so that a failing round leaves the routed
+database behind. Neither change has run yet. The first pass runs again without an antenna round, since a round
+adds a repair and a detailed route whose length is not known; the 720 antenna nets are then to be mended by a
+second stage on its database.

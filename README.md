@@ -127,7 +127,7 @@ times them with the typical view.
 | constraints/ | SDC for the func and shift modes |
 | flow/ | the block's Tcl flow: synthesis, floorplan, scan, power grid, placement, clock tree, routing, ECO, hand-off |
 | eco/ | the new layout's ECO pass (c46ebdf_1.txt, with every net routed again), and the fix lists of the six ECO passes on the earlier layout's routed database (fixes.txt to fixes_6.txt) and of their antenna stages (antenna.txt), which name that layout's instances, run at commit bbb07ac and are not part of the build |
-| scripts/ | approved cell list, cell, floorplan, hold buffer, SRAM pin and read path, and layout picture scripts |
+| scripts/ | approved cell list, cell, floorplan, hold buffer, SRAM pin and read path, port register clock arrival, and layout picture scripts |
 | signoff/ | sign-off configuration, locked limits and the list of open items |
 | doc/ | specification, ports and registers, integration notes, design review, protocol models |
 | runs/ | run table and run records, with report excerpts and layout pictures |
