@@ -61,15 +61,20 @@ Open:
   (1180.44, 485.36); slack at -1.180 ns setup (ss) and -0.122 ns hold (ff); electrical on the diodes' open nets and
   the clk_core pin's 464 fF; clocks on port skew, 0.694 ns against 0.5 ns (74 of 592 port registers); record, since
   runs/signoff.csv is of the earlier layout; size open
-- the ECO pass (eco/c46ebdf_1.txt: clkbuf_16 at the clk_core pin, repair on the extraction) has no result yet. Its
-  electrical repair stopped on the clk_core port until flow/eco.tcl read the extraction without the port edit's
-  net (d87fea0); its edits and repairs then read -0.375 ns setup and -0.112 ns hold at ss on extraction and
-  estimates. Its detailed route was stopped twice without converging (24,685 violations after eight iterations
-  keeping the old wires; 25,155 after six with every net on the old guides), because a new session's global router
-  holds no net with wires, so the changed nets' guides ignored every other net. With `route all` (a416469) the
-  pass now routes the whole design globally first; that run has not finished. Still to run after it: `make signoff
-  SIGNOFF_ARGS=--record` and `make handoff` on its database. The port skew and the npc.2 spacing above are mended
-  by no step of the pass and remain to be read on its database
+- the ECO pass (eco/c46ebdf_1.txt: clkbuf_16 at the clk_core pin, clkbuf_1 at the clock pins of two early egress
+  registers, repair on the extraction, every signal net routed again) has no complete result. Its edits and repairs
+  read -0.375 ns setup and -0.112 ns hold at ss on extraction and estimates. Routed around the old wires, or on the
+  old guides, its detailed route did not converge, since a new session's global router holds no net with wires.
+  With a global route of the whole design before the edits (a416469), the detailed route was clean but 264 changed
+  nets were routed round the congestion (net13684 from 734 um to 4,390 um), and its extraction read -3.511 ns setup
+  at ss (3,923 pins over the slew limit), hold +0.031 ns at ss and +0.009 ns at ff, 716 antenna nets. With one
+  global route after the edits (6b630af): no overflow (45.05%), a clean detailed route in 58 minutes, 720 antenna
+  nets; its antenna round then stopped on 268 diodes without a site (DPL-0036), because fill cells stood in their
+  way, and the stage wrote nothing. The round now takes the fill cells out (7ed8eb7, not yet run), and the pass
+  runs again without a round; the antenna nets are left to a second stage. Still to run: that stage, then `make
+  signoff SIGNOFF_ARGS=--record` and `make handoff` on the last database. Port skew on the a416469 run's extraction
+  was 0.495 ns at worst (scripts/port_latency.tcl) before the two clock buffers; the npc.2 spacing is mended by no
+  step and remains to be read
 - the SRAMs block met1 to met4, so nets between the macro tiers go through the 40 um channels or round the tiers:
   one such net read -3.977 ns on a trial's global routes before the route stage's second repair round was added
 - SRAM address and mask pins: each is driven by a buf_8 beside the pin fed from a buf_4 beside it (flow of
@@ -98,8 +103,8 @@ times them with the typical view.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clk_core setup at ss, 1.60 V, 100 C | 12.8 ns, 0.4 ns uncertainty, 5% OCV | new layout (RTL c46ebdf, flow of 7104d02 with the route stage of 8bcb844): +0.051 ns placed, +0.124 ns after the tree (estimated wires), +0.026 ns after two repair rounds on the global routes, -1.174 ns extracted after detailed route (sign-off's run on that database: -1.180 ns), -0.375 ns on the ECO pass's extraction and estimates after its repairs (its route has not finished). Earlier layout (RTL df32996): sign-off +0.096 ns on the sixth ECO pass (flow of 9727333) | runs/layout_c46ebdf.rst; runs/route.rst; runs/signoff.csv |
-| hold at ff, 50 ps uncertainty | no violation | new layout: +0.037 ns after the tree, +0.050 ns after repair on the global routes, -0.184 ns at ff (-0.362 ns at ss) extracted after detailed route (sign-off's run on that database: -0.122 ns at ff, -0.169 ns at ss). Earlier layout: sign-off +0.051 ns at ff | runs/layout_c46ebdf.rst; runs/signoff.csv |
+| clk_core setup at ss, 1.60 V, 100 C | 12.8 ns, 0.4 ns uncertainty, 5% OCV | new layout (RTL c46ebdf, flow of 7104d02 with the route stage of 8bcb844): +0.051 ns placed, +0.124 ns after the tree (estimated wires), +0.026 ns after two repair rounds on the global routes, -1.174 ns extracted after detailed route (sign-off's run on that database: -1.180 ns), -0.375 ns on the ECO pass's extraction and estimates after its repairs, -3.511 ns extracted after the ECO pass of a416469, whose changed nets were detoured (no complete ECO database yet). Earlier layout (RTL df32996): sign-off +0.096 ns on the sixth ECO pass (flow of 9727333) | runs/layout_c46ebdf.rst; runs/route.rst; runs/signoff.csv |
+| hold at ff, 50 ps uncertainty | no violation | new layout: +0.037 ns after the tree, +0.050 ns after repair on the global routes, -0.184 ns at ff (-0.362 ns at ss) extracted after detailed route (sign-off's run on that database: -0.122 ns at ff, -0.169 ns at ss); +0.009 ns at ff and +0.031 ns at ss extracted after the ECO pass of a416469. Earlier layout: sign-off +0.051 ns at ff | runs/layout_c46ebdf.rst; runs/signoff.csv |
 | clk_rx | 16.0 ns | +4.58 ns placed | runs/placement.rst, run 4 |
 | scan shift | 25 MHz, 40 ns | all eight chains shift in simulation of the earlier layout's signed-off netlist (12_eco_ant, flow of 9727333); the new layout's placement holds all eight chains (floorplan check) | make signoff; runs/route.rst |
 | port budgets | desc/sts 4.5, rdreq/rdat 5.8, rx 8.0 of 16, pdu 6.4 ns | SDC holds them (early sign-off sdc PASS) | build of the ci target |
