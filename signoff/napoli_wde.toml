@@ -46,7 +46,7 @@ model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 # they give more.
 [[timing.macro_pin]]
 name = ["*.u_macro/addr0*", "*.u_macro/wmask0*"]
-reason = "two buffers beside each pin give up to 0.069 ns at ss on placement estimates (0.031 ns at ff), above the view's characterized 0.04 ns; held to 0.075 ns at ss and ff by make check-sram"
+reason = "two buffers beside each pin give up to 0.071 ns at ss on the extraction of the routed final database of RTL c46ebdf (0.031 ns at ff), above the view's characterized 0.04 ns at all 123 pins at ss; held to 0.075 ns at ss and ff by make check-sram"
 
 [[timing.macro_pin]]
 name = ["*.u_macro/addr1*"]
