@@ -327,3 +327,13 @@ uncertainty; placed figures use estimated wires and ideal clocks. A dash means t
      - 0 violations, 720 antenna nets
      - -
      - layout_c46ebdf.rst
+   * - new layout, ECO pass with one global route after the edits, no antenna round (flow of 7ed8eb7)
+     - c46ebdf
+     - ECO pass, detailed route and extraction
+     - -6.601 extracted (251 nets detoured)
+     - -377.6
+     - +0.114 (ss), -0.001 (ff)
+     - 0
+     - 0 violations, 720 antenna nets
+     - -
+     - layout_c46ebdf.rst

@@ -399,6 +399,21 @@ not take out. The stage wrote nothing, so its extraction was never read.
 
 The antenna round now takes every fill cell out before its repair (the fill goes in again after the rounds), and
 writes the routed database (7_eco_routed.odb) before the first round, so that a failing round leaves the routed
-database behind. Neither change has run yet. The first pass runs again without an antenna round, since a round
-adds a repair and a detailed route whose length is not known; the 720 antenna nets are then to be mended by a
-second stage on its database.
+database behind. Neither change has run yet.
+
+The first pass then ran again without an antenna round (flow of 7ed8eb7, same threads). Edits, repairs, global
+route and detailed route repeated the figures above exactly (0 violations after the same iterations), and the stage
+wrote its database, extraction and GDS::
+
+    eco: after, extracted, ss setup WNS -6.601 ns TNS -377.629 ns, hold WNS 0.114 ns TNS 0.000 ns
+    eco: after, extracted, ff setup WNS 2.432 ns TNS 0.000 ns, hold WNS -0.001 ns TNS -0.001 ns
+    eco: 0 routing violations, 720 nets with antenna violations
+
+Setup is worse than with the global route before the edits. The worst path (to u_intake.g_status[0].stored[19])
+passes wire21968, a buf_16 loaded with 1.415 pF, and _094828_, a clkinv_4 on net21914 with 12.4 ns of delay; the
+extraction has 3,771 pins over the slew limit and 115 over the capacitance limit. The same comparison of routed net
+lengths against the final database finds 251 nets more than 200 um longer (net21914 from 1,744 um to 7,095 um,
+net13684 from 734 um to 3,668 um) with the same pin bounding box, although the global route had no overflow. So the
+detours do not come from the incremental route alone; their cause is not found yet. Total routed length is
+8,565,904 um against 7,799,008 um on the final database (whose 598 diode nets were unrouted). This database is not
+fit for sign-off, and no sign-off run was made on it.

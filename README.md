@@ -70,9 +70,12 @@ Open:
   at ss (3,923 pins over the slew limit), hold +0.031 ns at ss and +0.009 ns at ff, 716 antenna nets. With one
   global route after the edits (6b630af): no overflow (45.05%), a clean detailed route in 58 minutes, 720 antenna
   nets; its antenna round then stopped on 268 diodes without a site (DPL-0036), because fill cells stood in their
-  way, and the stage wrote nothing. The round now takes the fill cells out (7ed8eb7, not yet run), and the pass
-  runs again without a round; the antenna nets are left to a second stage. Still to run: that stage, then `make
-  signoff SIGNOFF_ARGS=--record` and `make handoff` on the last database. Port skew on the a416469 run's extraction
+  way, and the stage wrote nothing. The round now takes the fill cells out (7ed8eb7, not yet run). Run again
+  without a round (7ed8eb7), the pass wrote its database: routing clean, 720 antenna nets, hold +0.114 ns at ss and
+  -0.001 ns at ff, but setup -6.601 ns at ss, since 251 nets are again routed more than 200 um longer than on the
+  final database with the same pin bounding box (net21914 from 1,744 um to 7,095 um), with no overflow in the global
+  route; the cause of these detours is not found. No sign-off run was made on it. Still to do: find and mend the
+  detours, mend the antenna nets, then `make signoff SIGNOFF_ARGS=--record` and `make handoff` on the last database. Port skew on the a416469 run's extraction
   was 0.495 ns at worst (scripts/port_latency.tcl) before the two clock buffers; the npc.2 spacing is mended by no
   step and remains to be read
 - the SRAMs block met1 to met4, so nets between the macro tiers go through the 40 um channels or round the tiers:
@@ -103,7 +106,7 @@ times them with the typical view.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clk_core setup at ss, 1.60 V, 100 C | 12.8 ns, 0.4 ns uncertainty, 5% OCV | new layout (RTL c46ebdf, flow of 7104d02 with the route stage of 8bcb844): +0.051 ns placed, +0.124 ns after the tree (estimated wires), +0.026 ns after two repair rounds on the global routes, -1.174 ns extracted after detailed route (sign-off's run on that database: -1.180 ns), -0.375 ns on the ECO pass's extraction and estimates after its repairs, -3.511 ns extracted after the ECO pass of a416469, whose changed nets were detoured (no complete ECO database yet). Earlier layout (RTL df32996): sign-off +0.096 ns on the sixth ECO pass (flow of 9727333) | runs/layout_c46ebdf.rst; runs/route.rst; runs/signoff.csv |
+| clk_core setup at ss, 1.60 V, 100 C | 12.8 ns, 0.4 ns uncertainty, 5% OCV | new layout (RTL c46ebdf, flow of 7104d02 with the route stage of 8bcb844): +0.051 ns placed, +0.124 ns after the tree (estimated wires), +0.026 ns after two repair rounds on the global routes, -1.174 ns extracted after detailed route (sign-off's run on that database: -1.180 ns), -0.375 ns on the ECO pass's extraction and estimates after its repairs, -3.511 ns extracted after the ECO pass of a416469 and -6.601 ns after that of 7ed8eb7, in both with about 250 nets detoured (no ECO database fit for sign-off yet). Earlier layout (RTL df32996): sign-off +0.096 ns on the sixth ECO pass (flow of 9727333) | runs/layout_c46ebdf.rst; runs/route.rst; runs/signoff.csv |
 | hold at ff, 50 ps uncertainty | no violation | new layout: +0.037 ns after the tree, +0.050 ns after repair on the global routes, -0.184 ns at ff (-0.362 ns at ss) extracted after detailed route (sign-off's run on that database: -0.122 ns at ff, -0.169 ns at ss); +0.009 ns at ff and +0.031 ns at ss extracted after the ECO pass of a416469. Earlier layout: sign-off +0.051 ns at ff | runs/layout_c46ebdf.rst; runs/signoff.csv |
 | clk_rx | 16.0 ns | +4.58 ns placed | runs/placement.rst, run 4 |
 | scan shift | 25 MHz, 40 ns | all eight chains shift in simulation of the earlier layout's signed-off netlist (12_eco_ant, flow of 9727333); the new layout's placement holds all eight chains (floorplan check) | make signoff; runs/route.rst |
