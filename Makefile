@@ -69,7 +69,7 @@ $(FLOW_DIR)/2_floorplan.odb: $(call hashes,flow/pdn.tcl $(FLOW_DIR)/2_2_scan.odb
 
 # placement
 place: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/place.png
-$(FLOW_DIR)/3_1_gplace.odb: $(call hashes,flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_DIR)/2_floorplan.odb) $(STAGE_INPUTS) $(SDC_INPUTS) | $(LOGS)
+$(FLOW_DIR)/3_1_gplace.odb: $(call hashes,flow/global_place.tcl flow/sram_pins.tcl flow/scan_stitch.tcl $(FLOW_DIR)/2_floorplan.odb) $(STAGE_INPUTS) $(SDC_INPUTS) | $(LOGS)
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/3_1_gplace.log
 $(FLOW_DIR)/3_place.odb: $(call hashes,flow/place.tcl flow/sram_pins.tcl flow/sram_capture.tcl $(FLOW_DIR)/3_1_gplace.odb) $(STAGE_INPUTS) $(SDC_INPUTS) | $(LOGS)
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/3_3_place.log

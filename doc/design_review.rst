@@ -187,8 +187,8 @@ design against the requirements and Napoli-WDE Ports and Registers.
      - The SRAM address and mask pins were held only to the design's 1.5 ns transition limit, far beyond the 0.04 ns
        range that the macros' views are characterized for.
      - moderate
-     - A buf_8 beside each pin drives it, driven in turn by a buf_4 beside it, and the flow holds these pins to
-       0.075 ns.
+     - A clkinv_16 beside each pin drives it, fed by an inv_16 and a buf_8 beside it, and the flow and sign-off
+       hold these pins to the views' 0.04 ns.
      - make check-sram: transition at every address and mask pin at both corners on the extracted layout
    * - D8
      - The SRAM read paths were timed with the typical view's 0.34 to 0.48 ns of access, not the planned 3 ns. With

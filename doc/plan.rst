@@ -612,12 +612,14 @@ SRAM pin drive
 --------------
 
 The kit's SRAM views are characterized for at most 0.04 ns of transition on the address and write-mask inputs, and
-their setup and hold tables stop there. Each addr0 and wmask0 pin is therefore driven by its own buf_8, placed just
-outside the macro's 10 um clearance in line with the pin and fixed there, and the buf_8 is driven by a buf_4 beside
-it, so that a far driver's slow edge does not reach the pin. Nothing else may be placed on the two short nets. At the
-fast corner this meets 0.04 ns. At the slow corner it gives about 0.07 ns, so the flow holds these pins to 0.075 ns
-at both corners, and the sign-off configuration lists the remainder above 0.04 ns with its measured figure. The addr1
-pins of the unused second port are tied to a constant.
+their setup and hold tables stop there; the flow and sign-off hold these pins to that limit at both corners. The views
+measure transition from 10% to 90% and the cells' views from 20% to 80%, so a cell's output transition counts 4/3
+times at a macro pin, and the pin's driver must give at most 0.030 ns into the pin and its short wire. Each addr0 and
+wmask0 pin is therefore driven by its own clkinv_16, placed just outside the macro's 10 um clearance in line with the
+pin and fixed there, fed by an inv_16 beside it, which keeps the pin's polarity, fed in turn by a buf_8, whose output
+transition hardly depends on its input, so that a far driver's slow edge does not reach the pin. Nothing else may be
+placed on the three short nets, and none of the three cells is resized. The addr1 pins of the unused second port are
+tied to a constant.
 
 Pins
 ----

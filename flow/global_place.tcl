@@ -7,6 +7,10 @@ read_constraints
 # A tie cell beside some cells breaks the kit's npc.2 rule, so it keeps a site clear on each side.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# The drivers of the SRAM address and mask pins go in first, fixed beside the pins (sram_pins.tcl).
+source [file dirname [info script]]/sram_pins.tcl
+insert_sram_pin_drivers
+
 # The logic fills about a quarter of the free rows. At a target density of 0.60 it packed into one
 # block west of the middle tier, and global routing overflowed by 21,000 there, so the target is
 # lowered to spread it over the logic region and the channel ends. Global route still overflowed

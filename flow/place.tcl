@@ -19,6 +19,21 @@ foreach port {test_mode scan_en} {
 }
 
 source [file dirname [info script]]/sram_pins.tcl
+free_sram_pin_buffers
+
+# global_connect skips cells marked do not touch (ODB-0383), so the SRAM pin inverters get their
+# supplies here, as the grid's connection rules give them, with the mark lifted while they connect.
+set supplies [dict create VPWR [$block findNet VPWR] VPB [$block findNet VPWR] VGND [$block findNet VGND] VNB [$block findNet VGND]]
+foreach name [sram_pin_cells] {
+    set inst [$block findInst $name]
+    set fixed [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    dict for {pin net} $supplies {
+        if {$net eq "NULL"} { error "no supply net for $pin" }
+        [$inst findITerm $pin] connect $net
+    }
+    $inst setDoNotTouch $fixed
+}
 source [file dirname [info script]]/sram_capture.tcl
 estimate_parasitics -placement
 repair_design

@@ -1,15 +1,15 @@
 # SRAM address and mask pins, and read paths with the planned access time
 #
-# Checks a database (CHECK_DB) at ss and ff: every addr0 and wmask0 pin is driven by its own buffer
-# beside the macro, within the flow's transition limit (SRAM_PIN_LIMIT_NS), and every read path from
+# Checks a database (CHECK_DB) at ss and ff: every addr0 and wmask0 pin is driven by its own buffer or
+# inverter beside the macro, within the views' transition limit of 0.04 ns (SRAM_PIN_LIMIT_NS), and every read path from
 # a macro meets setup with the planned access (read_constraints in the flow setup). A routed stage is
 # judged on its extraction (CHECK_DB with _ss.spef and _ff.spef beside it) and its clock tree, an
 # unrouted one on placement estimates and ideal clocks.
 
 source [file dirname [info script]]/../flow/setup.tcl
 set db_path $::env(CHECK_DB)
-set limit [expr {[info exists ::env(SRAM_PIN_LIMIT_NS)] ? $::env(SRAM_PIN_LIMIT_NS) : 0.075}]
 set view_limit 0.04
+set limit [expr {[info exists ::env(SRAM_PIN_LIMIT_NS)] ? $::env(SRAM_PIN_LIMIT_NS) : $view_limit}]
 set nearest_um 25.0
 load_design $db_path
 set stem [file rootname $db_path]
@@ -52,8 +52,8 @@ foreach inst [$block getInsts] {
             continue
         }
         set driver [[lindex $drivers 0] getInst]
-        if {![string match sky130_fd_sc_hd__buf_* [[$driver getMaster] getName]]} {
-            fail "$label: driven by [$driver getName] ([[$driver getMaster] getName]), not a buffer"
+        if {![regexp {^sky130_fd_sc_hd__(buf|inv|clkinv)_} [[$driver getMaster] getName]]} {
+            fail "$label: driven by [$driver getName] ([[$driver getMaster] getName]), not a buffer or inverter"
         }
         set pin_box [$iterm getBBox]
         set cell_box [$driver getBBox]

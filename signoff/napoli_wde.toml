@@ -40,14 +40,9 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
-# The SRAM views are characterized for at most 0.04 ns of transition on the address and mask inputs.
-# Each addr0 and wmask0 pin is driven by a buf_8 beside the macro, itself driven by a buf_4 beside it,
-# which the flow and make check-sram hold to 0.075 ns at both corners. At ff they meet 0.04 ns; at ss
-# they give more.
-[[timing.macro_pin]]
-name = ["*.u_macro/addr0*", "*.u_macro/wmask0*"]
-reason = "two buffers beside each pin give up to 0.071 ns at ss on the extraction of the routed final database of RTL c46ebdf (0.031 ns at ff), above the view's characterized 0.04 ns at all 123 pins at ss; held to 0.075 ns at ss and ff by make check-sram"
-
+# The SRAM views are characterized for at most 0.04 ns of transition on the address and mask inputs,
+# and sign-off holds addr0 and wmask0 to that limit: each is driven by an inv_16 beside the macro,
+# fed by an inv_8 beside it.
 [[timing.macro_pin]]
 name = ["*.u_macro/addr1*"]
 reason = "address of the unused second port, tied to a constant"
