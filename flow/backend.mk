@@ -4,8 +4,9 @@
 
 # The database and GDS that sign-off reads (signoff/napoli_wde.toml, [files]): the last stage of
 # the ECO chain below, or the final database while the chain is empty. The chain's stages are
-# FROM>TO>LIST>ANTENNA_ROUNDS (see eco: below).
-ECO_CHAIN := 6_final>7_eco>eco/c46ebdf_1.txt>0
+# FROM>TO>LIST>ANTENNA_ROUNDS (see eco: below). The chain is empty: the route stage routes the
+# antenna diodes and places the fill itself, and the final database is signed off.
+ECO_CHAIN :=
 SIGNOFF_STAGE := $(if $(ECO_CHAIN),$(word 2,$(subst >, ,$(lastword $(ECO_CHAIN)))),6_final)
 
 # Detailed routing starts only when global routing leaves timing at least this close. The antenna
@@ -29,18 +30,15 @@ $(FLOW_DIR)/4_cts.odb: $(call hashes,flow/cts.tcl $(FLOW_DIR)/4_1_gates.odb) $(S
 # router take ROUTE_THREADS, the rest NUM_THREADS. Both are pinned, so that a stage repeats exactly.
 ROUTE_THREADS ?= 14
 
-# global route, repair and antennas, then fill and detailed route, then antenna rounds and fill
+# global route, repair and antennas, then detailed route, antenna rounds and fill
 route: $(FLOW_DIR)/5_route.odb
-$(FLOW_DIR)/5_2_droute.odb: private override NUM_THREADS = $(ROUTE_THREADS)
+$(FLOW_DIR)/5_route.odb: private override NUM_THREADS = $(ROUTE_THREADS)
 $(FLOW_DIR)/5_1_grt.odb $(FLOW_DIR)/5_route.guide &: $(call hashes,flow/route.tcl $(FLOW_DIR)/4_cts.odb) $(STAGE_INPUTS) $(SDC_INPUTS) | $(LOGS)
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
 	grep -E '^global route:' $(LOGS)/5_1_grt.log
-$(FLOW_DIR)/5_2_droute.odb: $(call hashes,flow/droute.tcl $(FLOW_DIR)/5_1_grt.odb $(FLOW_DIR)/5_route.guide $(CELLS_DIR)/approved.txt) $(STAGE_INPUTS) $(SDC_INPUTS) | $(LOGS)
-	$(OPENROAD) flow/droute.tcl 2>&1 | tee $(LOGS)/5_2_droute.log
-	grep -E '^detailed route:' $(LOGS)/5_2_droute.log
-$(FLOW_DIR)/5_route.odb: $(call hashes,flow/antenna.tcl flow/reroute.tcl $(FLOW_DIR)/5_2_droute.odb $(FLOW_DIR)/5_route.guide $(CELLS_DIR)/approved.txt) $(STAGE_INPUTS) $(SDC_INPUTS) | $(LOGS)
-	$(OPENROAD) flow/antenna.tcl 2>&1 | tee $(LOGS)/5_route.log
-	grep -E '^(antenna|detailed route):' $(LOGS)/5_route.log
+$(FLOW_DIR)/5_route.odb: $(call hashes,flow/droute.tcl $(FLOW_DIR)/5_1_grt.odb $(CELLS_DIR)/approved.txt) $(STAGE_INPUTS) $(SDC_INPUTS) | $(LOGS)
+	$(OPENROAD) flow/droute.tcl 2>&1 | tee $(LOGS)/5_route.log
+	grep -E '^detailed route:' $(LOGS)/5_route.log
 
 # final database, DEF, netlist, extracted timing and picture
 final: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/final.png
@@ -98,9 +96,8 @@ $(FLOW_DIR)/%.gds: $(FLOW_DIR)/%.def $(FLOW_DIR)/klayout.lyt $(KIT_GDS) | $(LOGS
 
 # ECO on the routed database: each stage reads a list of fixes and repairs (flow/eco.tcl) and may
 # end with antenna rounds. ECO_CHAIN holds the stages in order, each as FROM>TO>LIST>ANTENNA_ROUNDS.
-# eco/c46ebdf_1.txt is this layout's first pass. The other lists in eco/ (fixes.txt to fixes_6.txt,
-# antenna.txt) belong to the layout of commit bbb07ac, whose instance names they use; that commit's
-# chain runs them, and this layout's chain does not.
+# The lists in eco/ belong to earlier layouts, whose instance names they use, and run at the commits
+# that the README names; this layout's chain is empty.
 eco: $(FLOW_DIR)/$(SIGNOFF_STAGE).gds
 define eco_pass
 $$(FLOW_DIR)/$(1).odb $$(FLOW_DIR)/$(1).def $$(FLOW_DIR)/$(1).v: private override NUM_THREADS = $$(ROUTE_THREADS)

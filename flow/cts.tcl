@@ -22,9 +22,25 @@ foreach sram $srams { [$sram findITerm clk0] disconnect }
 # are not clock cells.
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
 repair_clock_inverters
+
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list $clock_buffers -clk_nets {clk_core clk_rx} \
     -sink_clustering_enable -no_insertion_delay -dont_use_dummy_load -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# The builder puts the root buffer at the middle of the tree, and the port's wire to it loaded the
+# clk_core pin with 0.46 pF on the routed layout, over the 0.35 pF that the port's driver may take.
+# A clkbuf_16 5 um inside the die from the pin takes that wire. It goes in once the tree is built,
+# since the builder skips a net that a clock buffer drives (CTS-0105).
+set port [$block findBTerm clk_core]
+set box [[lindex [$port getBPins] 0] getBBox]
+set die [$block getDieArea]
+set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$die xMin] + 5000), [$die xMax] - 5000)}]
+set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$die yMin] + 5000), [$die yMax] - 5000)}]
+set port_buffer [get_full_name [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets [[$port getNet] getName]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name clk_core_port_buffer -net_name clk_core_port_buffered]]
+set port_net [[[$block findInst $port_buffer] findITerm X] getNet]
+$port_net setSigType CLOCK
 estimate_parasitics -placement
 
 # The clock net one buffer up the tree; none above the root or a clock gate
