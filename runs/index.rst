@@ -337,3 +337,13 @@ uncertainty; placed figures use estimated wires and ideal clocks. A dash means t
      - 0 violations, 720 antenna nets
      - -
      - layout_c46ebdf.rst
+   * - new layout, rebuild with the route stage's own antenna rounds (flow of 27078d0)
+     - c46ebdf
+     - route stage's antenna and timing repairs (running when recorded)
+     - +0.081 after the tree (estimated wires)
+     - 0.0
+     - +0.035 (ff) after the tree
+     - 0 before the route stage's repairs
+     - -
+     - -
+     - layout_c46ebdf.rst

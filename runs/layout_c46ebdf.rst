@@ -417,3 +417,69 @@ net13684 from 734 um to 3,668 um) with the same pin bounding box, although the g
 detours do not come from the incremental route alone; their cause is not found yet. Total routed length is
 8,565,904 um against 7,799,008 um on the final database (whose 598 diode nets were unrouted). This database is not
 fit for sign-off, and no sign-off run was made on it.
+
+Rebuild with the route stage's own antenna rounds (flow of 27078d0)
+-------------------------------------------------------------------
+
+The ECO pass is no longer part of the build. The build folder was rebuilt from empty (8 threads, 14 for the
+detailed router) with four changes, each described in its commit:
+
+- SRAM address and mask pins are held to the views' 0.04 ns (commit 15b6ff2). The views measure transition from
+  10% to 90% and the cells' views from 20% to 80%, so the timer takes a cell's output transition 4/3 times into a
+  macro pin (a clkinv_16 giving 0.0278 ns reads 0.0371 ns at the pin). In the kit's ss Liberty, with 9.3 fF of load
+  and a sharp input, an inv_16 gives 0.0338 ns on its rising edge, a buf_16 0.045 ns and a clkinv_16 0.0276 ns; no
+  buffer meets the limit. Each pin now has a clkinv_16 beside it, fed by an inv_16 and a buf_8. On the floorplan's
+  estimates the pins read 0.0372 to 0.0377 ns at ss with this chain, against 0.0444 ns with an inv_16 at the pin.
+  With the logic driving the pins directly, the placer's own timing repair stopped twice: first on the 0.04 ns limit
+  (RSZ-2008, "wire step options empty", at u_intake.bus_mask[2]), then, with the buffer chain marked do not touch, on
+  a net whose load was a fixed cell (RSZ-3006); the chain is therefore inserted, fixed, before global placement, and
+  only its two inverters are marked do not touch. global_connect skips cells so marked (ODB-0383), so the placement
+  stage connects their supplies.
+- The route stage (droute.tcl) routes in detail from the global routes stored in 5_1_grt.odb, then runs up to three
+  antenna rounds, each a repair_antennas on the detailed routes and the same router again in the same session, and
+  places the fill last. A probe on the kit's small example design (ORFS gcd) showed the second router call routing
+  only what changed (29 s against 98 s for the first).
+- A repair after detailed routing was probed on the same example and is not part of the flow: in the routing session
+  repair_timing crashed in the global router's callbacks (GlobalRouter::addDirtyNet, and a segmentation fault in the
+  router's pin access from updateParasitics), and in a new session the incremental global route stopped with
+  GRT-0228. The repair on the global routes therefore keeps margins of 0.3 ns for setup and 0.2 ns for hold.
+- The clkbuf_16 at the clk_core pin goes in after the tree: placed before it, the tree builder skipped the net that a
+  clock buffer drives (CTS-0105) and left 298 port registers on it (a mean clock arrival of 37 ns).
+
+Stages of the rebuild (synthesis unchanged, 93,315 cells)::
+
+    placed: worst setup slack 0.325 ns, total negative slack 0.000 ns at ss      (50% utilization)
+    sram pins: drivers fixed, the farthest 20.7 um from its load
+    check sram: ss, address and mask pins: worst 0.039 ns at u_intake.u_task_store_1.u_macro/addr0[3], 0 of 123 above the view's 0.04 ns
+    check sram: ff, address and mask pins: worst 0.021 ns at u_intake.u_task_store_1.u_macro/addr0[3], 0 of 123 above the view's 0.04 ns
+    check sram: ss, read path from u_intake.u_conn_store_0.u_macro: setup slack 1.104 ns (the worst of the ten)
+    clock gates: 127 gates, 1680 copies and 1807 leaf buffers added
+    clock tree: repaired, ss setup WNS 0.081 ns TNS 0.000 ns, hold WNS 0.151 ns TNS 0.000 ns
+    clock tree: repaired, ff setup WNS 2.411 ns TNS 0.000 ns, hold WNS 0.035 ns TNS 0.000 ns
+
+The tree's port balancing reported, with derates and before 53 clock buffers were upsized for slew::
+
+    before: clk_core: 580 port registers from -0.643 to +0.519 ns against the mean of 4.832 ns
+    after: clk_core: 580 port registers from -0.221 to +0.685 ns against the mean of 4.832 ns
+    after: clk_rx: 212 port registers from -0.258 to +0.159 ns against the mean of 2.511 ns
+
+scripts/port_latency.tcl, read on the tree's database with estimated wires in place of an extraction (a copy of
+the script with read_spef replaced by estimate_parasitics -placement; no derates, as sign-off measures), gave::
+
+    port latency: clk_core, 14723 registers with mean clock arrival 4.198 ns; 594 port registers, worst 0.555 ns from the mean, 4 early and 8 late beyond 0.30 ns
+    port latency: clk_rx, 1918 registers with mean clock arrival 2.378 ns; 213 port registers, worst 0.245 ns from the mean, 0 early and 0 late beyond 0.30 ns
+
+Two trials of the tree stage in a separate folder (not committed) balanced without derates, against the mean of the
+registers alone (clock gates out), after the upsizing, and then also with the scan ports' paths counted (594 port
+registers); both left clk_core's port registers from 0.198 ns before to 0.640 ns after the mean, and the script then
+read 0.613 ns at worst (egress skid registers late). The balancing's treatment of late leaves is not yet mended.
+
+runs/cts_27078d0.png is the tree's database (scripts/layout_image.tcl).
+
+The route stage's global route (8 threads)::
+
+    Total          2694701       1148651           42.63%             0 /  0 /  0
+    [INFO GRT-0303] Global routing runtime = 00:14:26
+
+Its first antenna iteration inserted 875 jumpers on 716 nets and 11,521 diodes and routed 29,760 nets again (40
+minutes); the second found 995 violations and inserted 5,276 diodes.

@@ -89,9 +89,8 @@ short dont_touch net of its own (flow of 7399440), was tried on the same global 
      - 0.069 ns
      - 0.031 ns
 
-The flow and make check-sram now hold these pins to 0.075 ns, and the sign-off waiver covers only what lies above the
-views' 0.04 ns at ss. With SRAM_PIN_LIMIT_NS=0.01 the check fails on all 246 pin and corner items. None of these
-figures has been read on an extracted layout yet.
+The flow and make check-sram then held these pins to 0.075 ns, and a sign-off waiver covered what lay above the
+views' 0.04 ns at ss. With SRAM_PIN_LIMIT_NS=0.01 the check failed on all 246 pin and corner items.
 
 After the route stage of the clean build
 ----------------------------------------
@@ -138,7 +137,27 @@ address, mask or read data net is among the paths below::
      - +2.444 to +3.315 ns
      - +2.624 to +2.842 ns
 
-The pins stay within the flow's 0.075 ns and over the views' characterized 0.04 ns at ss on all 123 pins; the waiver in
-signoff/napoli_wde.toml covers that remainder. The read paths meet setup with the planned access at both corners,
-with more slack than the placement estimates gave (+1.283 ns at ss). The database that sign-off will read is the ECO
-pass's, whose own extraction these figures do not yet come from.
+The pins stayed within that flow's 0.075 ns and over the views' characterized 0.04 ns at ss on all 123 pins. The read
+paths met setup with the planned access at both corners, with more slack than the placement estimates gave (+1.283
+ns at ss). This database failed sign-off, and its ECO pass never gave a database fit for it.
+
+Pins held to the views' 0.04 ns (flow of 15b6ff2 and later)
+-----------------------------------------------------------
+
+The views measure transition from 10% to 90% and the cells' views from 20% to 80%, so the timer takes a cell's
+output transition 4/3 times into a macro pin: 0.071 ns at a pin is 0.053 ns at the output that drives it. In the kit's ss
+Liberty, into 9.3 fF from a sharp input, an inv_16 gives 0.0338 ns on its rising edge (0.045 ns at the pin), a
+buf_16 0.045 ns and a clkinv_16 0.0276 ns (0.0368 ns at the pin). Each pin now has a clkinv_16 beside it, fed by an
+inv_16 and a buf_8, the views keep the kit's 0.04 ns, make check-sram holds the pins to it, and signoff/napoli_wde.toml
+no longer lists addr0 and wmask0 under [[timing.macro_pin]]. On the rebuild with the flow of 27078d0, placed database,
+placement estimates (`make check-sram SRAM_DB=build/flow/3_place.odb`)::
+
+    check sram: build/flow/3_place.odb, placement estimates, pin limit 0.04 ns, access 3.0 ns
+    check sram: ss, address and mask pins: worst 0.039 ns at u_intake.u_task_store_1.u_macro/addr0[3], 0 of 123 above the view's 0.04 ns
+    check sram: ff, address and mask pins: worst 0.021 ns at u_intake.u_task_store_1.u_macro/addr0[3], 0 of 123 above the view's 0.04 ns
+    check sram: ss, read path from u_intake.u_conn_store_0.u_macro: setup slack 1.104 ns at u_intake.hold[170]$_DFFE_PP_/D
+    check sram: ff, read path from u_intake.u_conn_store_0.u_macro: setup slack 2.268 ns at u_intake.hold[170]$_DFFE_PP_/D
+    check sram: PASS
+
+The margin at ss is 1 ps on these estimates; the extraction of this layout has not been read. With
+SRAM_PIN_LIMIT_NS=0.01 the same check fails (exit 2, "check sram: FAIL, 246 items").
