@@ -339,8 +339,8 @@ uncertainty; placed figures use estimated wires and ideal clocks. A dash means t
      - layout_c46ebdf.rst
    * - new layout, rebuild with the route stage's own antenna rounds (flow of 27078d0)
      - c46ebdf
-     - route stage's antenna and timing repairs (running when recorded)
-     - +0.081 after the tree (estimated wires)
+     - route stage, first repair round on the global routes (stopped by the session's end)
+     - +0.122 after the first setup repair (global routes; +0.081 after the tree)
      - 0.0
      - +0.035 (ff) after the tree
      - 0 before the route stage's repairs

@@ -481,5 +481,33 @@ The route stage's global route (8 threads)::
     Total          2694701       1148651           42.63%             0 /  0 /  0
     [INFO GRT-0303] Global routing runtime = 00:14:26
 
-Its first antenna iteration inserted 875 jumpers on 716 nets and 11,521 diodes and routed 29,760 nets again (40
-minutes); the second found 995 violations and inserted 5,276 diodes.
+The five antenna iterations (jumpers first, then diodes, each followed by an incremental global route)::
+
+    iteration 1   2,954 violations   875 jumpers on 716 nets, 11,521 diodes, 29,760 nets routed again
+    iteration 2   1,264              412 jumpers on 321 nets, 5,276 diodes, 3,975 nets routed again
+    iteration 3     454              115 jumpers on 78 nets, 2,238 diodes
+    iteration 4     188               43 jumpers on 21 nets, 1,173 diodes
+    iteration 5     101               21 jumpers on 7 nets, 756 diodes
+
+They took from 04:03 to about 06:00, about 30 minutes an iteration whatever the number of nets, against 98 minutes
+for the whole route stage of 8bcb844. A profile of the process during the incremental route (perf, 30 s) found it
+in FastRoute's maze routing and its overflow counts (mazeRouteMSMD 27%, Graph2D::getUsageRedH and V 16%). The first
+repair round then read, on the global routes::
+
+    [INFO RSZ-0038] Inserted 314 buffers in 278 nets.                       (repair_design, 272 slew violations)
+       0* | ... |   -1.806 |      -74.0 |     -468.0 |   1164 | u_realign.remaining\[12\]$_DFFE_PN0P_/D
+    final | ... |    0.122 |        0.0 |        0.0 |     13 | u_walker.g_slot\[4\].u_gate.u_cell_clone_33/GATE
+
+so the setup repair stopped at +0.122 ns against its 0.3 ns margin. Its hold repair, the second round, the
+detailed route with its antenna rounds and the final extraction had not run when the session ended; this rebuild
+has no routed database.
+
+Two probes of the route stage's speed ran beside it from the same tree database (4 threads, stopped after the
+readings below, not committed):
+
+- global route with 5 congestion iterations in place of 50: 224 s against 866 s (14:26), but 1,091 overflow edges
+  (40.18% use); its first antenna iteration's incremental route had not ended after 30 minutes.
+- repair_antennas with -diode_only (no jumpers), otherwise the stage's settings: the first iteration 973 s (13,162
+  diodes, 30,047 nets routed again) and the second 964 s (1,162 violations, 6,036 diodes, 4,621 nets), about half
+  the time of the stage's iterations with jumpers on 8 threads. Whether fewer jumpers cost more diodes after the
+  detailed route was not seen.

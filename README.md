@@ -22,9 +22,11 @@ mask pin from a clkinv_16 beside the macro so that the pins meet the views' 0.04
 and places the fill in the route stage, so that the final database is the one signed off, with no ECO pass, and
 writes the hand-off SPEF of each corner and the SDC of each mode. No layout of that flow has been routed in detail yet: a rebuild from an empty build folder with the flow of 27078d0
 placed with +0.325 ns of setup at ss, built the tree with +0.081 ns setup and +0.035 ns hold at ff on estimated wires,
-and routed globally without overflow (42.63% of met1 to met4); its route stage's antenna and timing repairs were still
-running when these figures were taken, so its detailed route, final database, sign-off run and hand-off views are
-still to come (see Open and runs/layout_c46ebdf.rst). The last whole sign-off run on a layout of this RTL, on the
+and routed globally without overflow (42.63% of met1 to met4); its route stage put in 20,964 antenna diodes and 1,466
+jumpers in five iterations (about two hours) and its first setup repair left +0.122 ns on the global routes, and the
+run ended there, so no detailed route, final database, sign-off run or hand-off view of this flow exists (see Open
+and runs/layout_c46ebdf.rst). The route stage's antenna iterations now take about 30 minutes each, so a rebuild from
+an empty folder to the final database takes more than five hours. The last whole sign-off run on a layout of this RTL, on the
 final database of the flow of 8bcb844 before its ECO pass, ended SIGNOFF FAIL.
 
 The last signed-off layout is of the RTL before these changes (frozen at df32996): `make signoff
@@ -95,7 +97,7 @@ times them with the typical view.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clk_core setup at ss, 1.60 V, 100 C | 12.8 ns, 0.4 ns uncertainty, 5% OCV | new layout (RTL c46ebdf, flow of 27078d0): +0.325 ns placed, +0.081 ns after the tree (estimated wires). Last layout of this RTL (flow of 8bcb844): -1.174 ns extracted after detailed route (sign-off: -1.180 ns). Earlier layout (RTL df32996): sign-off +0.096 ns (flow of 9727333) | runs/layout_c46ebdf.rst; runs/route.rst; runs/signoff.csv |
+| clk_core setup at ss, 1.60 V, 100 C | 12.8 ns, 0.4 ns uncertainty, 5% OCV | new layout (RTL c46ebdf, flow of 27078d0): +0.325 ns placed, +0.081 ns after the tree (estimated wires), +0.122 ns after the first setup repair on the global routes (not routed in detail). Last layout of this RTL (flow of 8bcb844): -1.174 ns extracted after detailed route (sign-off: -1.180 ns). Earlier layout (RTL df32996): sign-off +0.096 ns (flow of 9727333) | runs/layout_c46ebdf.rst; runs/route.rst; runs/signoff.csv |
 | hold at ff, 50 ps uncertainty | no violation | new layout (flow of 27078d0): +0.035 ns after the tree. Last layout of this RTL (flow of 8bcb844): -0.184 ns extracted (sign-off: -0.122 ns). Earlier layout: sign-off +0.051 ns at ff | runs/layout_c46ebdf.rst; runs/signoff.csv |
 | clk_rx | 16.0 ns | +4.58 ns placed | runs/placement.rst, run 4 |
 | scan shift | 25 MHz, 40 ns | all eight chains shift in simulation of the earlier layout's signed-off netlist (12_eco_ant, flow of 9727333); the new layout's placement holds all eight chains (floorplan check) | make signoff; runs/route.rst |
@@ -106,7 +108,7 @@ times them with the typical view.
 | starting utilization | 46% at 1.5:1 | frozen outline, core 3,073.26 x 2,048.16 um, die 3,103.62 x 2,075.36 um: 46.0% for the frozen netlist, 46.1% for RTL c46ebdf | runs/placement.rst, run 4; runs/layout_c46ebdf.rst |
 | standard cells | about 36,000 (size check: at most 1.5 times) | 93,315 synthesized (88,923 without buffers and ties), RTL c46ebdf, BURST_SLOTS 8; listed miss | runs/layout_c46ebdf.rst; signoff/pending |
 | routing layers | signals li1 to met4, met5 power only | earlier layout: detailed route on met1 to met4, sign-off routing passes (flow of 9727333); new layout: detailed route on met1 to met4 with no violation (flow of 8bcb844) | runs/route.rst; runs/signoff.csv; runs/layout_c46ebdf.rst |
-| global route | no overflow | new layout (flow of 27078d0): 0 at 42.63% of met1 to met4 before the route stage's antenna and timing repairs (adjustments 0.40 and 0.30 on met1 and met2); earlier layout: 0 after the tree (route runs 1 and 2) | runs/layout_c46ebdf.rst, runs/route.rst |
+| global route | no overflow | new layout (flow of 27078d0): 0 at 42.63% of met1 to met4 before the route stage's antenna and timing repairs, which did not finish (adjustments 0.40 and 0.30 on met1 and met2); earlier layout: 0 after the tree (route runs 1 and 2) | runs/layout_c46ebdf.rst, runs/route.rst |
 | static IR drop | within 3% per rail, 6 mW per SRAM | earlier layout: sign-off ir passes (flow of 9727333); new layout not yet judged | runs/route.rst |
 | hold buffers | under 8% of standard-cell area | earlier layout: 1.32% (2,715 buffers, 13,633 um2) on its signed-off database; new layout not yet measured | runs/clock_tree.rst; runs/route.rst |
 | approved cells | no other instance in any netlist or database | earlier layout: synthesized, final and all eleven ECO netlists and the signed-off database pass check-cells (flow of 9727333); new layout's synthesized and placed netlists pass in make ci | make signoff; make ci |
