@@ -23,9 +23,13 @@ global_route -congestion_iterations 50 -allow_congestion -verbose \
     -congestion_report_file $flow_dir/reports/5_route_congestion.rpt
 
 # Antenna diodes go in against the global routes, with a 30% margin on the ratios. They load the
-# long nets (0.3 ns of setup on the frozen netlist), so they go in ahead of the one timing repair,
-# which then sees their load: a repair before them and another after them took about an hour more.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+# long nets (0.3 ns of setup on the frozen netlist), so they go in ahead of the timing repair, which
+# then sees their load. Each iteration ends in an incremental global route of about the same time
+# whatever the number of nets (FastRoute's maze routing and overflow counts): with jumpers about 30
+# minutes, with diodes only about 16. Two diode-only iterations take the global routes' violations
+# from about 2,950 nets to about 1,160 found by the second; what is left is found on the detailed
+# routes, where the route stage's own antenna rounds mend it with the detailed router's state.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30 -diode_only
 check_placement -verbose
 
 # A repair on global route parasitics legalizes its new cells itself, with the default search. A

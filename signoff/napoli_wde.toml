@@ -41,8 +41,8 @@ lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 # The SRAM views are characterized for at most 0.04 ns of transition on the address and mask inputs,
-# and sign-off holds addr0 and wmask0 to that limit: each is driven by an inv_16 beside the macro,
-# fed by an inv_8 beside it.
+# and sign-off holds addr0 and wmask0 to that limit: each is driven by a clkinv_16 beside the macro,
+# fed by an inv_16 and that by a buf_8.
 [[timing.macro_pin]]
 name = ["*.u_macro/addr1*"]
 reason = "address of the unused second port, tied to a constant"
