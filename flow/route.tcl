@@ -36,7 +36,7 @@ check_placement -verbose
 # wire buffer that it puts over a macro then stopped the stage (DPL-0036, wire24896 and wire24899
 # on the new layout). Such a step is caught: the cells are legalized over the wider window, the
 # changed nets routed again, and the step repeated on the new routes, up to three times.
-proc repair_step {script} {
+proc repair_step {script {parasitics -global_routing}} {
     for {set attempt 1} {1} {incr attempt} {
         if {![catch {uplevel #0 $script} message]} return
         if {![string match *DPL-0036* $message] || $attempt == 3} { error $message }
@@ -45,7 +45,7 @@ proc repair_step {script} {
         foreach step {-start_incremental -end_incremental} {
             if {[catch {global_route $step} message]} { puts "repair: global_route $step: $message" }
         }
-        estimate_parasitics -global_routing
+        estimate_parasitics $parasitics
     }
 }
 # The margins cover what the extraction of the detailed routes adds to these estimates: on the
@@ -55,7 +55,14 @@ proc repair_round {} {
     estimate_parasitics -global_routing
     repair_step repair_design
     repair_step {repair_timing -setup -setup_margin 0.3 -repair_tns 100}
-    repair_step {repair_timing -hold -hold_margin 0.2 -allow_setup_violations}
+    # Hold is repaired on placement estimates. On global route parasitics every buffer the repair
+    # puts in is routed again at once by an incremental global route that counts the overflow of
+    # the whole grid: on the new layout the hold repair (8,120 endpoints within its margin) had made
+    # no visible progress after 30 minutes, all of it in FastRoute's overflow counts. Hold paths
+    # are short and their buffers stand beside the capture pins, so the estimates serve them, and
+    # the next setup repair and the check below read the buffers on the global routes.
+    estimate_parasitics -placement
+    repair_step {repair_timing -hold -hold_margin 0.2 -allow_setup_violations} -placement
     global_route -start_incremental
     legalize
     global_route -end_incremental
