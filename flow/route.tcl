@@ -36,7 +36,7 @@ check_placement -verbose
 # wire buffer that it puts over a macro then stopped the stage (DPL-0036, wire24896 and wire24899
 # on the new layout). Such a step is caught: the cells are legalized over the wider window, the
 # changed nets routed again, and the step repeated on the new routes, up to three times.
-proc repair_step {script {parasitics -global_routing}} {
+proc repair_step {script} {
     for {set attempt 1} {1} {incr attempt} {
         if {![catch {uplevel #0 $script} message]} return
         if {![string match *DPL-0036* $message] || $attempt == 3} { error $message }
@@ -45,7 +45,7 @@ proc repair_step {script {parasitics -global_routing}} {
         foreach step {-start_incremental -end_incremental} {
             if {[catch {global_route $step} message]} { puts "repair: global_route $step: $message" }
         }
-        estimate_parasitics $parasitics
+        estimate_parasitics -global_routing
     }
 }
 # The margins cover what the extraction of the detailed routes adds to these estimates: on the
@@ -60,10 +60,18 @@ proc repair_round {} {
     # the whole grid: on the new layout the hold repair (8,120 endpoints within its margin) had made
     # no visible progress after 30 minutes, all of it in FastRoute's overflow counts. Hold paths
     # are short and their buffers stand beside the capture pins, so the estimates serve them, and
-    # the next setup repair and the check below read the buffers on the global routes.
+    # the next setup repair and the check below read the buffers on the global routes. The
+    # incremental route opens before the repair, so that the router records the nets the repair
+    # makes: opened after it, the legalization that follows crashed in the router's record of
+    # changed nets (signal 11 in GlobalRouter::addDirtyNet, 11,089 hold buffers in).
     estimate_parasitics -placement
-    repair_step {repair_timing -hold -hold_margin 0.2 -allow_setup_violations} -placement
     global_route -start_incremental
+    if {[catch {repair_timing -hold -hold_margin 0.2 -allow_setup_violations} message]} {
+        if {![string match *DPL-0036* $message]} { error $message }
+        puts "repair: hold repair stopped ($message), legalizing over 2,000 sites and 300 rows and repeating it"
+        detailed_placement -max_displacement {2000 300}
+        repair_timing -hold -hold_margin 0.2 -allow_setup_violations
+    }
     legalize
     global_route -end_incremental
     check_placement -verbose
