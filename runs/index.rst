@@ -347,3 +347,23 @@ uncertainty; placed figures use estimated wires and ideal clocks. A dash means t
      - -
      - -
      - layout_c46ebdf.rst
+   * - new layout, route stage with two diode-only antenna iterations (flow of d7b5797)
+     - c46ebdf
+     - route stage, hold repair on the global routes (stopped after an hour without progress)
+     - +0.182 after the first setup repair (global routes)
+     - 0.0
+     - +0.035 (ff) after the tree
+     - 0 before the route stage's repairs
+     - -
+     - -
+     - layout_c46ebdf.rst
+   * - new layout, route stage with hold repair on placement estimates (flow of 42d4d12)
+     - c46ebdf
+     - route stage, legalization after the hold repair (crash in the global router, signal 11)
+     - +0.182 after the first setup repair (global routes)
+     - 0.0
+     - hold repair ended at +0.168 on estimates (11,089 buffers)
+     - 0 before the route stage's repairs
+     - -
+     - -
+     - layout_c46ebdf.rst

@@ -511,3 +511,55 @@ readings below, not committed):
   diodes, 30,047 nets routed again) and the second 964 s (1,162 violations, 6,036 diodes, 4,621 nets), about half
   the time of the stage's iterations with jumpers on 8 threads. Whether fewer jumpers cost more diodes after the
   detailed route was not seen.
+
+Route stage with diode-only antenna iterations and hold repair on estimates (flows of d7b5797 to fed7ce0)
+--------------------------------------------------------------------------------------------------------
+
+A new machine started with no build folder, so the block was rebuilt from synthesis (8 threads). Synthesis,
+floorplan, placement and the tree repeated the earlier rebuild's figures (tree: +0.081 ns setup at ss, +0.035 ns
+hold at ff on estimated wires). Three runs of the route stage followed, each from the same tree database.
+
+First run (d7b5797: two antenna iterations with diodes only, in place of five with jumpers)::
+
+    [INFO GRT-0303] Global routing runtime = 00:17:14        (42.63%, no overflow, as before)
+    [INFO GRT-0012] Found 2954 antenna violations.    [INFO GRT-0015] Inserted 13162 diodes.
+    [INFO GRT-0012] Found 1162 antenna violations.    [INFO GRT-0015] Inserted 6036 diodes.
+    repair: 'repair_design' stopped (DPL-0036), legalizing over 2,000 sites and 300 rows and repeating it
+    [INFO RSZ-0038] Inserted 84 buffers in 43 nets.          (repair_design, 83 slew and 31 capacitance violations)
+       0* | ... |   -2.155 |      -85.1 |    -1139.9 |   1496 | u_arbiter.g_entry\[1\].r_expstatsn\[19\]$_DFFE_PP_/D
+    final | ... |    0.182 |        0.0 |        0.0 |     15 | u_arbiter.g_entry\[4\].r_qualified$_DFF_P_/D
+    [INFO RSZ-0046] Found 8120 endpoints with hold violations.
+
+The two antenna iterations took 27 minutes together (against about an hour for the first two with jumpers) and
+found and inserted what the probe had. The setup repair stopped at +0.182 ns against its 0.3 ns margin. The hold
+repair on the global routes printed its first line and then nothing for about an hour, and the run was stopped. A
+profile of the process (perf, 15 s) found it in FastRoute: std::_Rb_tree_increment 64% under getOverflow2D,
+getOverflow2Dmaze and FastRouteCore::run, getOverflow3D and check2DEdgesUsage 5% each. With global route
+parasitics the resizer routes each new buffer's nets at once by an incremental global route, whose overflow counts
+walk the whole grid; with thousands of hold buffers that is hours.
+
+Second run (42d4d12: hold repair on placement estimates): the same figures up to the hold repair, which then found
+9,271 endpoints within its margin and ended in a few minutes::
+
+    [INFO RSZ-0046] Found 9271 endpoints with hold violations.
+    final |      32 |   11089 |            0 |    +1.7% |   0.168 |   0.000 | u_walker.raw_entry[5]$_DFF_P_/SCD
+
+The legalization that follows it, run after ``global_route -start_incremental``, then crashed::
+
+    Signal 11 received
+     2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+     3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*)
+     4# odb::dbInst::setOrigin(int, int)
+     ...
+     7# dpl::Opendp::detailedPlacement(...)
+
+The router records the nets made while its incremental route is open; the hold buffers' nets were made before it
+opened, when the resizer worked on placement estimates and did not tell the router, so moving one of those buffers
+looked up a net the router did not know. fed7ce0 opens the incremental route before the hold repair. A probe on
+the flow's example design (gcd of the installed flow scripts, through its tree, global route, then a hold repair on
+placement estimates with a 0.65 ns margin to force 36 hold buffers, legalization and the incremental route; not
+committed) crashed the same way with the incremental route opened after the repair (signal 11 in
+GlobalRouter::addDirtyNet) and ran to its end with it opened before, with +0.68 ns of hold on the global routes.
+
+Third run (fed7ce0) started at 00:50 and was still in the route stage when the session had to end; its result is
+not known. No detailed route, final database, sign-off, SRAM reading or hand-off view of the new layout exists.
