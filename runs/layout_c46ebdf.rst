@@ -561,5 +561,6 @@ placement estimates with a 0.65 ns margin to force 36 hold buffers, legalization
 committed) crashed the same way with the incremental route opened after the repair (signal 11 in
 GlobalRouter::addDirtyNet) and ran to its end with it opened before, with +0.68 ns of hold on the global routes.
 
-Third run (fed7ce0) started at 00:50 and was still in the route stage when the session had to end; its result is
-not known. No detailed route, final database, sign-off, SRAM reading or hand-off view of the new layout exists.
+Third run (fed7ce0) repeated the global route, the two antenna iterations and the first repair_design (including
+its DPL-0036 and recovery) exactly, and was in its first setup repair, 67 minutes into the stage, when the session
+had to end; the hold repair with the incremental route opened before it has not yet run on this design. No detailed route, final database, sign-off, SRAM reading or hand-off view of the new layout exists.

@@ -27,7 +27,8 @@ minutes; the route stage's two diode-only antenna iterations put in 19,198 diode
 setup repair leaves +0.182 ns on the global routes. Its first hold repair, on placement estimates, took 9,271
 endpoints to +0.168 ns with 11,089 buffers in a few minutes, but the legalization after it crashed in the global
 router in the run of 42d4d12, which fed7ce0 mends (the incremental route opens before the hold repair). The run of
-fed7ce0 had not finished its route stage when this state was written, so no detailed route, final database,
+fed7ce0 was in its first setup repair when this state was written, so the mend is seen only on the flow scripts'
+example design, and no detailed route, final database,
 sign-off run or hand-off view of the present flow exists (see Open and runs/layout_c46ebdf.rst). A rebuild from an
 empty folder takes about one hour to the tree and at least one more for the route stage before the detailed route.
 The last whole sign-off run on a layout of this RTL, on the
