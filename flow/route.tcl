@@ -6,6 +6,47 @@ set ::clock_tree_built 1
 read_constraints
 file mkdir $flow_dir/reports
 
+# Clock pins of the registers that capture from an input port (reset, clock and static test ports
+# aside; clock gates aside too, since a clock uncertainty on a gate's clock pin would reach every
+# register behind the gate). Their hold margin covers what the extraction of the clock tree's wires
+# moves a port register's clock arrival against the mean arrival that the port budgets count from.
+proc port_capture_clock_pins {} {
+    set skip {clk_core clk_rx rst_core_n rst_rx_n test_mode scan_en}
+    set ports {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni $skip} { lappend ports $port }
+    }
+    set clock_pin {}
+    foreach pin [all_registers -clock_pins] {
+        set master [[[sta::sta_to_db_inst [$pin instance]] getMaster] getName]
+        if {[string match *dlclkp* $master] || [string match sky130_sram* $master]} continue
+        dict set clock_pin [get_full_name [$pin instance]] $pin
+    }
+    set pins {}
+    foreach end [find_timing_paths -from $ports -path_delay min -group_path_count 100000 \
+                     -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set pin [[$end vertex] pin]
+        if {[$pin is_top_level_port]} continue
+        set name [get_full_name [$pin instance]]
+        if {[dict exists $clock_pin $name]} { dict set pins $name [dict get $clock_pin $name] }
+    }
+    return [dict values $pins]
+}
+
+# The setup margin covers part of what the extraction of the detailed routes adds to the global
+# routes' estimates. Hold is repaired with the SDC's uncertainty and 0.05 ns more everywhere, and
+# 0.2 ns more at the registers that capture from the input ports. A register-to-register path shares
+# most of its clock path between launch and capture, so the extraction of the clock wires moves its
+# hold little; a port path has 0 ns of minimum input delay against the mean clock arrival at the
+# port registers, and takes the whole change of its own register's arrival against that mean. A
+# 0.2 ns margin everywhere puts a buffer at nearly every scan input (about 11,000), more than the
+# global routes around them hold (GRT-0232).
+set hold_margin 0.05
+set port_hold_uncertainty [expr {0.05 + 0.2}]
+set port_clock_pins [port_capture_clock_pins]
+puts "repair: [llength $port_clock_pins] registers capture from the input ports"
+if {[llength $port_clock_pins] < 500} { error "expected at least 500 port registers, found [llength $port_clock_pins]" }
+
 # Signals stay on met1 to met4; met5 carries power only. With 0.45 and 0.35 on met1 and met2, the
 # routability-driven placement of RTL c46ebdf overflowed by one track in a few gcells around the
 # arbiter's window entries (71 in all, 46% use); with 0.40 and 0.30 it routed without overflow, at
@@ -32,10 +73,10 @@ global_route -congestion_iterations 50 -allow_congestion -verbose \
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30 -diode_only
 check_placement -verbose
 
-# A repair on global route parasitics legalizes its new cells itself, with the default search. A
-# wire buffer that it puts over a macro then stopped the stage (DPL-0036, wire24896 and wire24899
-# on the new layout). Such a step is caught: the cells are legalized over the wider window, the
-# changed nets routed again, and the step repeated on the new routes, up to three times.
+# A repair on global route parasitics legalizes its new cells itself, with the default search, and a
+# wire buffer that it puts over a macro lies beyond that search (DPL-0036). Such a step is caught: the
+# cells are legalized over the wider window, the changed nets routed again, and the step repeated on
+# the new routes, up to three times.
 proc repair_step {script} {
     for {set attempt 1} {1} {incr attempt} {
         if {![catch {uplevel #0 $script} message]} return
@@ -43,37 +84,35 @@ proc repair_step {script} {
         puts "repair: '$script' stopped ($message), legalizing over 2,000 sites and 300 rows and repeating it"
         detailed_placement -max_displacement {2000 300}
         foreach step {-start_incremental -end_incremental} {
-            if {[catch {global_route $step} message]} { puts "repair: global_route $step: $message" }
+            if {[catch {global_route $step -allow_congestion} message]} { puts "repair: global_route $step: $message" }
         }
         estimate_parasitics -global_routing
     }
 }
-# The margins cover what the extraction of the detailed routes adds to these estimates: on the
-# layout of RTL c46ebdf, setup went from +0.026 ns on them to -1.174 ns at ss, and hold at ff from
-# +0.050 ns to -0.184 ns; repair after detailed routing is not part of the flow.
+
 proc repair_round {} {
     estimate_parasitics -global_routing
     repair_step repair_design
     repair_step {repair_timing -setup -setup_margin 0.3 -repair_tns 100}
     # Hold is repaired on placement estimates. On global route parasitics every buffer the repair
-    # puts in is routed again at once by an incremental global route that counts the overflow of
-    # the whole grid: on the new layout the hold repair (8,120 endpoints within its margin) had made
-    # no visible progress after 30 minutes, all of it in FastRoute's overflow counts. Hold paths
-    # are short and their buffers stand beside the capture pins, so the estimates serve them, and
-    # the next setup repair and the check below read the buffers on the global routes. The
-    # incremental route opens before the repair, so that the router records the nets the repair
-    # makes: opened after it, the legalization that follows crashed in the router's record of
-    # changed nets (signal 11 in GlobalRouter::addDirtyNet, 11,089 hold buffers in).
+    # puts in starts an incremental global route that counts the overflow of the whole grid. Hold
+    # paths are short and their buffers stand beside the capture pins, so the estimates serve them,
+    # and the next setup repair and the check below read the buffers on the global routes. The
+    # incremental route is open during the repair, so that the router records the nets it makes.
     estimate_parasitics -placement
-    global_route -start_incremental
-    if {[catch {repair_timing -hold -hold_margin 0.2 -allow_setup_violations} message]} {
+    set_clock_uncertainty -hold $::port_hold_uncertainty $::port_clock_pins
+    global_route -start_incremental -allow_congestion
+    set hold "repair_timing -hold -hold_margin $::hold_margin -allow_setup_violations"
+    if {[catch {uplevel #0 $hold} message]} {
         if {![string match *DPL-0036* $message]} { error $message }
         puts "repair: hold repair stopped ($message), legalizing over 2,000 sites and 300 rows and repeating it"
         detailed_placement -max_displacement {2000 300}
-        repair_timing -hold -hold_margin 0.2 -allow_setup_violations
+        uplevel #0 $hold
     }
+    unset_clock_uncertainty -hold $::port_clock_pins
     legalize
-    global_route -end_incremental
+    # Overflow left here is read by the check below, after the next repair and the last route.
+    global_route -end_incremental -allow_congestion
     check_placement -verbose
 }
 
@@ -81,15 +120,14 @@ proc repair_round {} {
 repair_round
 
 # The macros block met1 to met4, so a net whose pins lie on either side of a macro tier is routed
-# round it. The legalization and incremental route after the repair moved such nets: on the new
-# layout's trial, hdr_data[33] (driver 570 um south of its load, across the middle tier) went
-# round the tier's east end, with 0.709 pF on a nand2_2 and -3.977 ns at ss, after the repair had
-# left +0.025 ns. The repair therefore runs once more on the new routes.
+# round it, and the legalization and incremental route after a repair can move such a net round a
+# tier's end, with a long wire on a small driver. The repair therefore runs once more on the new
+# routes.
 repair_round
 
 # The last incremental route gives the congestion figure that decides on detailed routing.
 global_route -start_incremental
-tee -variable congestion { global_route -end_incremental -verbose }
+tee -variable congestion { global_route -end_incremental -allow_congestion -verbose }
 if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $congestion -> - - overflow]} {
     error "no congestion report from the global router"
 }
