@@ -78,7 +78,7 @@ $(FLOW_DIR)/place.png: $(call hashes,scripts/layout_image.tcl $(FLOW_DIR)/3_plac
 
 # global route
 groute: $(FLOW_DIR)/3_groute.odb
-$(FLOW_DIR)/3_groute.odb: $(call hashes,flow/groute.tcl $(FLOW_DIR)/3_place.odb) $(STAGE_INPUTS) $(SDC_INPUTS) | $(LOGS)
+$(FLOW_DIR)/3_groute.odb: $(call hashes,flow/groute.tcl flow/route_layers.tcl $(FLOW_DIR)/3_place.odb) $(STAGE_INPUTS) $(SDC_INPUTS) | $(LOGS)
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/groute.tcl 2>&1 | tee $(LOGS)/3_4_groute.log
 	awk '/GRT-0096/ { report = 1 } report && /^Total/ { print "global route overflow: " $$NF; exit }' \
 	    $(LOGS)/3_4_groute.log > $(FLOW_DIR)/reports/groute_overflow.txt

@@ -200,12 +200,7 @@ proc read_parasitics {} {
 }
 
 # Signals stay on met1 to met4, with the adjustments of the main route.
-set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.40
-set_global_routing_layer_adjustment met2 0.30
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+source [file dirname [info script]]/route_layers.tcl
 
 # Fill comes out; decaps come out only beside new and resized cells, after the edits (reroute.tcl).
 # With every decap left in, legalization failed (DPL-0036); taking every decap out takes far more

@@ -4,14 +4,7 @@ source [file dirname [info script]]/setup.tcl
 load_design $flow_dir/3_place.odb
 read_constraints
 
-# Signals stay on met1 to met4; met5 carries power only.
-set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.40
-set_global_routing_layer_adjustment met2 0.30
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
-
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+source [file dirname [info script]]/route_layers.tcl
 file mkdir $flow_dir/reports
 file delete -force $flow_dir/reports/congestion.rpt
 global_route -congestion_iterations 30 -allow_congestion -verbose \

@@ -1,4 +1,4 @@
-# Global route, repair on its parasitics and antennas, up to the check that allows detailed routing
+# Global route, antenna diodes and timing repair on the global routes (5_0_repair.odb)
 
 source [file dirname [info script]]/setup.tcl
 load_design $flow_dir/4_cts.odb
@@ -47,16 +47,7 @@ set port_clock_pins [port_capture_clock_pins]
 puts "repair: [llength $port_clock_pins] registers capture from the input ports"
 if {[llength $port_clock_pins] < 500} { error "expected at least 500 port registers, found [llength $port_clock_pins]" }
 
-# Signals stay on met1 to met4; met5 carries power only. With 0.45 and 0.35 on met1 and met2, the
-# routability-driven placement of RTL c46ebdf overflowed by one track in a few gcells around the
-# arbiter's window entries (71 in all, 46% use); with 0.40 and 0.30 it routed without overflow, at
-# 42% use, in 13 minutes rather than 25.
-set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.40
-set_global_routing_layer_adjustment met2 0.30
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+source [file dirname [info script]]/route_layers.tcl
 
 # global route
 file delete -force $flow_dir/reports/5_route_congestion.rpt
@@ -125,34 +116,7 @@ repair_round
 # routes.
 repair_round
 
-# The last incremental route gives the congestion figure that decides on detailed routing.
-global_route -start_incremental
-tee -variable congestion { global_route -end_incremental -allow_congestion -verbose }
-if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $congestion -> - - overflow]} {
-    error "no congestion report from the global router"
-}
-write_guides $flow_dir/5_route.guide
-
-# Detailed routing starts only without overflow and with timing nearly met at both corners.
-estimate_parasitics -global_routing
-set ss [sta::find_scene ss]
-set ff [sta::find_scene ff]
-set setup_slack [sta::time_sta_ui [sta::worst_slack_scene $ss max]]
-set setup_total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $ss max]]
-set hold_slack [expr {min([sta::time_sta_ui [sta::worst_slack_scene $ss min]], [sta::time_sta_ui [sta::worst_slack_scene $ff min]])}]
-set hold_total [expr {[sta::time_sta_ui [sta::total_negative_slack_scene_cmd $ss min]] + [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $ff min]]}]
-set summary [format "global route: overflow %d, setup WNS %.3f ns TNS %.3f ns at ss, hold WNS %.3f ns TNS %.3f ns" \
-    $overflow $setup_slack $setup_total $hold_slack $hold_total]
-puts $summary
-set report $flow_dir/reports/groute_timing.rpt
-report_checks -scenes ss -path_delay max -group_path_count 20 -format end > $report
-report_checks -scenes ff -path_delay min -group_path_count 20 -format end >> $report
-report_checks -scenes ss -path_delay max -format full_clock_expanded -fields {fanout cap slew} -digits 3 >> $report
-set setup_limit $::env(ROUTE_MIN_SETUP_SLACK)
-set hold_limit $::env(ROUTE_MIN_HOLD_SLACK)
-set overflow_limit $::env(ROUTE_MAX_OVERFLOW)
-write_db $flow_dir/5_1_grt.odb
-if {$overflow > $overflow_limit || $setup_slack < $setup_limit || $hold_slack < $hold_limit} {
-    puts "not routed: $summary, against limits of $setup_limit ns setup, $hold_limit ns hold and $overflow_limit overflow"
-    exit 1
-}
+# The repaired placement; route_check.tcl routes it again from the start and decides on detailed
+# routing.
+write_db $flow_dir/5_0_repair.odb
+puts "repair: done, [llength [[ord::get_db_block] getInsts]] instances"

@@ -144,7 +144,7 @@ foreach name {VPWR VGND} {
     foreach wire [$net getSWires] { foreach shape [$wire getWires] { if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] eq "met5"} { incr power_met5 } } }
 }
 verdict [expr {$signal_met5 == 0 && $power_met5 > 0}] met5_power_only "$power_met5 supply shapes and $signal_met5 signal shapes on met5"
-set route_script [read [open [file dirname [info script]]/../flow/groute.tcl]]
+set route_script [read [open [file dirname [info script]]/../flow/route_layers.tcl]]
 set layer_setting [regexp {set_routing_layers -signal met1-met4 -clock met3-met4} $route_script]
 verdict $layer_setting routing_layers "global route limits signals and clocks to met4: [expr {$layer_setting ? "yes" : "no"}]"
 
