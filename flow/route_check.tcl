@@ -2,12 +2,11 @@
 # (5_1_grt.odb and its guides)
 #
 # The repairs of route.tcl route their changes incrementally, and the incremental router keeps the
-# routes of the nets it does not touch. After the legalization of about 2,000 hold buffers, whose
-# neighbours it moves, it left 2,760 overflow edges (44.23% of met1 to met4, up to 48 on a met1
-# edge), where the full router, with its congestion iterations over every net, had routed the
-# placement before the repairs without overflow (42.63%). The repaired placement is therefore
-# routed again here by the full router; the antenna diodes of the route stage stay in place, and
-# what antenna violations the new routes leave is found and mended on the detailed routes.
+# routes of the nets it does not touch. The repaired placement is therefore routed here again by the
+# full router, with its congestion iterations over every net, so that the check reads the best
+# routes the router finds for the placement as it stands; the antenna diodes of the route stage stay
+# in place, and what antenna violations the new routes leave is found and mended on the detailed
+# routes.
 
 source [file dirname [info script]]/setup.tcl
 load_design $flow_dir/5_0_repair.odb
@@ -17,8 +16,8 @@ file mkdir $flow_dir/reports
 source [file dirname [info script]]/route_layers.tcl
 
 file delete -force $flow_dir/reports/5_1_grt_congestion.rpt
-tee -variable congestion { global_route -congestion_iterations 50 -allow_congestion -verbose \
-    -congestion_report_file $flow_dir/reports/5_1_grt_congestion.rpt }
+tee -variable congestion "global_route -congestion_iterations 50 -allow_congestion -verbose \
+    -congestion_report_file $flow_dir/reports/5_1_grt_congestion.rpt"
 set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $congestion]
 if {![llength $totals]} { error "no congestion report from the global router" }
 set overflow [lindex $totals end]

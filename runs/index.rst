@@ -367,3 +367,23 @@ uncertainty; placed figures use estimated wires and ideal clocks. A dash means t
      - -
      - -
      - layout_c46ebdf.rst
+   * - present layout, route stage with 0.2 ns more hold margin at the port registers (flow of 158532b)
+     - c46ebdf
+     - route stage check (not routed: overflow)
+     - -0.028 on the incremental global routes
+     - -0.028
+     - +0.015 on the global routes (2,118 hold buffers)
+     - 2,760
+     - -
+     - -
+     - layout_c46ebdf.rst
+   * - present layout, repaired placement routed again by the full router (flow of d9966c2)
+     - c46ebdf
+     - route stage check (not routed: overflow)
+     - -0.381 on the full global route
+     - -15.255
+     - -0.001 on the full global route
+     - 2,842
+     - -
+     - 1,071,249 (standard cells, 5_0_repair.odb)
+     - layout_c46ebdf.rst

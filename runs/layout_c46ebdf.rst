@@ -564,3 +564,57 @@ GlobalRouter::addDirtyNet) and ran to its end with it opened before, with +0.68 
 Third run (fed7ce0) repeated the global route, the two antenna iterations and the first repair_design (including
 its DPL-0036 and recovery) exactly, and was in its first setup repair, 67 minutes into the stage, when the session
 had to end; the hold repair with the incremental route opened before it has not yet run on this design. No detailed route, final database, sign-off, SRAM reading or hand-off view of the new layout exists.
+
+Route stage with the port-register hold margin, and the full route of the repaired placement (flows of 158532b and d9966c2)
+--------------------------------------------------------------------------------------------------------------------------
+
+A new machine started with no build folder; synthesis to the tree (8 threads) repeated the earlier rebuilds'
+figures (placed +0.325 ns at ss; tree +0.081 ns setup at ss, +0.035 ns hold at ff on estimated wires).
+
+The route stage of fed7ce0, from a clean checkout, stops in its first repair round: the hold repair with a 0.2 ns
+margin everywhere puts about 11,000 buffers in, and the incremental global route after their legalization ends
+with GRT-0232 (congestion too high), so `make signoff` exits with 2 before any sign-off. On the tree's database
+(placement estimates), 9,978 register data pins lie within 0.2 ns of a hold miss, nearly every scan input among
+them. The registers that capture from the input ports (718, found by timing paths from the ports, with resets,
+clocks, test_mode, scan_en and clock gates aside) take the change of their own clock arrival against the port
+budgets' mean directly into hold; register-to-register paths share most of their clock path. 158532b repairs hold
+with 0.05 ns of margin and a clock uncertainty of 0.25 ns (the SDC's 0.05 ns and 0.2 ns more) on those registers'
+clock pins for the repair only; with it, 833 data pins lie within the margin on the tree's database. A report on one
+port register read +0.09 ns of hold slack with the SDC, -0.11 ns with the pin uncertainty and +0.09 ns again after
+it was unset, so the pin uncertainty replaces the clock's for those registers.
+
+The route stage of 158532b (8 threads, 52 minutes)::
+
+    [INFO GRT-0303] Global routing runtime = 00:09:46        (42.63%, no overflow)
+    [INFO GRT-0015] Inserted 13162 diodes.   [INFO GRT-0015] Inserted 6036 diodes.
+    repair: 'repair_design' stopped (DPL-0036), legalizing over 2,000 sites and 300 rows and repeating it
+    final | ... |    0.182 |        0.0 |        0.0 |     15 | u_arbiter.g_entry\[4\].r_qualified$_DFF_P_/D
+    [INFO RSZ-0046] Found 883 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 2118 hold buffers.
+    [WARNING GRT-0115] Global routing finished with congestion.       (incremental route after the legalization)
+    final | ... |    0.301 |        0.0 |        0.0 |      0 | u_walker.p2_keep$_DFFE_PP_/D     (second round)
+    [INFO RSZ-0032] Inserted 4 hold buffers.
+    Total          2694701       1191958           44.23%            48 / 53 / 2760
+    not routed: global route: overflow 2760, setup WNS -0.028 ns TNS -0.028 ns at ss, hold WNS 0.015 ns TNS 0.000 ns, against limits of -0.1 ns setup, -0.05 ns hold and 0 overflow
+
+The hold repair and both rounds ran through, but the incremental router, which keeps the routes of the nets it does
+not touch, left 2,760 overflow edges after the legalization of the hold buffers moved their neighbours (the
+legalized HPWL rose 2%). d9966c2 splits the stage: route.tcl writes the repaired placement (5_0_repair.odb), and
+route_check.tcl routes it again from the start with the full router and 50 congestion iterations, then applies the
+unchanged check.
+
+The route stage of d9966c2 repeated the figures above exactly up to its end (``repair: done, 180622 instances``,
+5_0_repair.odb). Its check, the full route of the repaired placement (8 threads, 22 minutes)::
+
+    Total          2694349       1190550           44.19%            63 / 83 / 2842
+    not routed: global route: overflow 2842, setup WNS -0.381 ns TNS -15.255 ns at ss, hold WNS -0.001 ns TNS -0.001 ns, against limits of -0.1 ns setup, -0.05 ns hold and 0 overflow
+
+The full router does no better than the incremental one (2,842 against 2,760). Its congestion report
+(reports/5_1_grt_congestion.rpt, 531 markers, 279 horizontal and 252 vertical) puts 2,448 of their 2,831 overflow
+within 200 um of the west edge, between 600 and 1,000 um up (1,278 from 600 to 800 um up, 1,170 from 800 to 1,000 um;
+the next 200 um square, 600 to 800 um from the west edge along the north edge, holds 168). That box, 1.3% of the core, holds 130 of the 688 port
+pins, 129 of the 426 input buffers, 4,279 other cells and 984 of the design's 4,313 hold buffers (counted on
+5_0_repair.odb by name, the tree stage's hold buffers included). ``make check-hold`` on 5_0_repair.odb: hold
+buffers take 2.02% of the standard-cell area (4,313 buffers, 4,307 of them clkbuf_2, 21,597 um2 of 1,071,249 um2),
+within the 8% bar. The hold buffers of the port paths, which the 0.2 ns of extra margin calls for, thus crowd the
+port region at the west edge. runs/repair_d9966c2.png is 5_0_repair.odb (scripts/layout_image.tcl).
