@@ -30,15 +30,11 @@ $(FLOW_DIR)/4_cts.odb: $(call hashes,flow/cts.tcl $(FLOW_DIR)/4_1_gates.odb) $(S
 # router take ROUTE_THREADS, the rest NUM_THREADS. Both are pinned, so that a stage repeats exactly.
 ROUTE_THREADS ?= 14
 
-# global route, antennas and repair; the repaired placement routed again and checked; then detailed
-# route, antenna rounds and fill
+# global route, repair and antennas, then detailed route, antenna rounds and fill
 route: $(FLOW_DIR)/5_route.odb
 $(FLOW_DIR)/5_route.odb: private override NUM_THREADS = $(ROUTE_THREADS)
-$(FLOW_DIR)/5_0_repair.odb: $(call hashes,flow/route.tcl flow/route_layers.tcl $(FLOW_DIR)/4_cts.odb) $(STAGE_INPUTS) $(SDC_INPUTS) | $(LOGS)
-	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_0_repair.log
-	grep -E '^repair: done' $(LOGS)/5_0_repair.log
-$(FLOW_DIR)/5_1_grt.odb $(FLOW_DIR)/5_route.guide &: $(call hashes,flow/route_check.tcl flow/route_layers.tcl $(FLOW_DIR)/5_0_repair.odb) $(STAGE_INPUTS) $(SDC_INPUTS) | $(LOGS)
-	$(OPENROAD) flow/route_check.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
+$(FLOW_DIR)/5_1_grt.odb $(FLOW_DIR)/5_route.guide &: $(call hashes,flow/route.tcl flow/route_layers.tcl $(FLOW_DIR)/4_cts.odb) $(STAGE_INPUTS) $(SDC_INPUTS) | $(LOGS)
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
 	grep -E '^global route:' $(LOGS)/5_1_grt.log
 $(FLOW_DIR)/5_route.odb: $(call hashes,flow/droute.tcl $(FLOW_DIR)/5_1_grt.odb $(CELLS_DIR)/approved.txt) $(STAGE_INPUTS) $(SDC_INPUTS) | $(LOGS)
 	$(OPENROAD) flow/droute.tcl 2>&1 | tee $(LOGS)/5_route.log

@@ -1,4 +1,4 @@
-# Global route, antenna diodes and timing repair on the global routes (5_0_repair.odb)
+# Global route, repair on its parasitics and antennas, up to the check that allows detailed routing
 
 source [file dirname [info script]]/setup.tcl
 load_design $flow_dir/4_cts.odb
@@ -6,46 +6,14 @@ set ::clock_tree_built 1
 read_constraints
 file mkdir $flow_dir/reports
 
-# Clock pins of the registers that capture from an input port (reset, clock and static test ports
-# aside; clock gates aside too, since a clock uncertainty on a gate's clock pin would reach every
-# register behind the gate). Their hold margin covers what the extraction of the clock tree's wires
-# moves a port register's clock arrival against the mean arrival that the port budgets count from.
-proc port_capture_clock_pins {} {
-    set skip {clk_core clk_rx rst_core_n rst_rx_n test_mode scan_en}
-    set ports {}
-    foreach port [all_inputs] {
-        if {[get_full_name $port] ni $skip} { lappend ports $port }
-    }
-    set clock_pin {}
-    foreach pin [all_registers -clock_pins] {
-        set master [[[sta::sta_to_db_inst [$pin instance]] getMaster] getName]
-        if {[string match *dlclkp* $master] || [string match sky130_sram* $master]} continue
-        dict set clock_pin [get_full_name [$pin instance]] $pin
-    }
-    set pins {}
-    foreach end [find_timing_paths -from $ports -path_delay min -group_path_count 100000 \
-                     -endpoint_path_count 1 -unique_paths_to_endpoint] {
-        set pin [[$end vertex] pin]
-        if {[$pin is_top_level_port]} continue
-        set name [get_full_name [$pin instance]]
-        if {[dict exists $clock_pin $name]} { dict set pins $name [dict get $clock_pin $name] }
-    }
-    return [dict values $pins]
-}
-
 # The setup margin covers part of what the extraction of the detailed routes adds to the global
-# routes' estimates. Hold is repaired with the SDC's uncertainty and 0.05 ns more everywhere, and
-# 0.2 ns more at the registers that capture from the input ports. A register-to-register path shares
-# most of its clock path between launch and capture, so the extraction of the clock wires moves its
-# hold little; a port path has 0 ns of minimum input delay against the mean clock arrival at the
-# port registers, and takes the whole change of its own register's arrival against that mean. A
-# 0.2 ns margin everywhere puts a buffer at nearly every scan input (about 11,000), more than the
-# global routes around them hold (GRT-0232).
+# routes' estimates. Hold is repaired with the SDC's uncertainty and 0.05 ns more. The port registers
+# would want more: their input paths have 0 ns of minimum input delay against the mean clock
+# arrival at the port registers, so the change that extraction makes to a register's own arrival
+# goes straight into its hold. But 0.1 or 0.2 ns more there raises the repair's buffers from 128 to
+# 925 or 2,118, and the global routes overflow: with 0.2 ns, mostly at the west edge beside the port
+# registers. A 0.2 ns margin everywhere puts about 11,000 buffers in (GRT-0232).
 set hold_margin 0.05
-set port_hold_uncertainty [expr {0.05 + 0.2}]
-set port_clock_pins [port_capture_clock_pins]
-puts "repair: [llength $port_clock_pins] registers capture from the input ports"
-if {[llength $port_clock_pins] < 500} { error "expected at least 500 port registers, found [llength $port_clock_pins]" }
 
 source [file dirname [info script]]/route_layers.tcl
 
@@ -91,7 +59,6 @@ proc repair_round {} {
     # and the next setup repair and the check below read the buffers on the global routes. The
     # incremental route is open during the repair, so that the router records the nets it makes.
     estimate_parasitics -placement
-    set_clock_uncertainty -hold $::port_hold_uncertainty $::port_clock_pins
     global_route -start_incremental -allow_congestion
     set hold "repair_timing -hold -hold_margin $::hold_margin -allow_setup_violations"
     if {[catch {uplevel #0 $hold} message]} {
@@ -100,7 +67,6 @@ proc repair_round {} {
         detailed_placement -max_displacement {2000 300}
         uplevel #0 $hold
     }
-    unset_clock_uncertainty -hold $::port_clock_pins
     legalize
     # Overflow left here is read by the check below, after the next repair and the last route.
     global_route -end_incremental -allow_congestion
@@ -116,7 +82,34 @@ repair_round
 # routes.
 repair_round
 
-# The repaired placement; route_check.tcl routes it again from the start and decides on detailed
-# routing.
-write_db $flow_dir/5_0_repair.odb
-puts "repair: done, [llength [[ord::get_db_block] getInsts]] instances"
+# The last incremental route gives the congestion figure that decides on detailed routing.
+global_route -start_incremental
+tee -variable congestion { global_route -end_incremental -allow_congestion -verbose }
+if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $congestion -> - - overflow]} {
+    error "no congestion report from the global router"
+}
+write_guides $flow_dir/5_route.guide
+
+# Detailed routing starts only without overflow and with timing nearly met at both corners.
+estimate_parasitics -global_routing
+set ss [sta::find_scene ss]
+set ff [sta::find_scene ff]
+set setup_slack [sta::time_sta_ui [sta::worst_slack_scene $ss max]]
+set setup_total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $ss max]]
+set hold_slack [expr {min([sta::time_sta_ui [sta::worst_slack_scene $ss min]], [sta::time_sta_ui [sta::worst_slack_scene $ff min]])}]
+set hold_total [expr {[sta::time_sta_ui [sta::total_negative_slack_scene_cmd $ss min]] + [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $ff min]]}]
+set summary [format "global route: overflow %d, setup WNS %.3f ns TNS %.3f ns at ss, hold WNS %.3f ns TNS %.3f ns" \
+    $overflow $setup_slack $setup_total $hold_slack $hold_total]
+puts $summary
+set report $flow_dir/reports/groute_timing.rpt
+report_checks -scenes ss -path_delay max -group_path_count 20 -format end > $report
+report_checks -scenes ff -path_delay min -group_path_count 20 -format end >> $report
+report_checks -scenes ss -path_delay max -format full_clock_expanded -fields {fanout cap slew} -digits 3 >> $report
+set setup_limit $::env(ROUTE_MIN_SETUP_SLACK)
+set hold_limit $::env(ROUTE_MIN_HOLD_SLACK)
+set overflow_limit $::env(ROUTE_MAX_OVERFLOW)
+write_db $flow_dir/5_1_grt.odb
+if {$overflow > $overflow_limit || $setup_slack < $setup_limit || $hold_slack < $hold_limit} {
+    puts "not routed: $summary, against limits of $setup_limit ns setup, $hold_limit ns hold and $overflow_limit overflow"
+    exit 1
+}

@@ -1,4 +1,4 @@
-# Routing layers and global route capacity, for the route stage and its check
+# Routing layers and global route capacity, for the placement stage's global route, the route stage and the ECO engine
 
 # Signals stay on met1 to met4; met5 carries power only. With 0.45 and 0.35 on met1 and met2, the
 # routability-driven placement of RTL c46ebdf overflowed by one track in a few gcells around the
