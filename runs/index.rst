@@ -387,3 +387,13 @@ uncertainty; placed figures use estimated wires and ideal clocks. A dash means t
      - -
      - 1,071,249 (standard cells, 5_0_repair.odb)
      - layout_c46ebdf.rst
+   * - present layout, route stage repairs with 0.05 ns of hold margin everywhere (settings of 919ca90, run as a copy)
+     - c46ebdf
+     - route stage repairs (the check's overflow figure not printed; full reroute of d9966c2: 11 overflow)
+     - +0.267 on the repair's global routes (-8.684 on the full reroute)
+     - 0.0 on the repair's global routes
+     - -0.028 (ff) on the repair's global routes (128 hold buffers)
+     - none reported by the repairs' incremental routes
+     - -
+     - -
+     - layout_c46ebdf.rst

@@ -618,3 +618,31 @@ pins, 129 of the 426 input buffers, 4,279 other cells and 984 of the design's 4,
 buffers take 2.02% of the standard-cell area (4,313 buffers, 4,307 of them clkbuf_2, 21,597 um2 of 1,071,249 um2),
 within the 8% bar. The hold buffers of the port paths, which the 0.2 ns of extra margin calls for, thus crowd the
 port region at the west edge. runs/repair_d9966c2.png is 5_0_repair.odb (scripts/layout_image.tcl).
+
+Two runs beside each other, from the same tree database, of route.tcl and route_check.tcl of d9966c2 as copies
+outside the build (7 threads each), with the port registers' hold uncertainty set to the SDC's 0.05 ns (no extra
+margin) and to 0.15 ns (0.1 ns more)::
+
+    no extra margin:  [INFO RSZ-0046] Found 137 endpoints with hold violations.
+                      [INFO RSZ-0032] Inserted 128 hold buffers.        (no GRT-0115 in either round)
+                      final | ... |    0.299 | ... | u_realign.egress_data\[23\]$_DFF_P_/D     (second setup repair)
+    0.1 ns more:      [INFO RSZ-0046] Found 561 endpoints with hold violations.
+                      [INFO RSZ-0032] Inserted 925 hold buffers.
+                      [WARNING GRT-0115] Global routing finished with congestion.    (stopped here)
+
+With no extra margin, the full route of the repaired placement (route_check.tcl) read::
+
+    Total          2694352       1182907           43.90%             1 /  2 / 11
+    global route: overflow 11, setup WNS -8.684 ns TNS -26.898 ns at ss, hold WNS -0.116 ns TNS -1.429 ns
+
+while the routes that the repair left, read back from the same 5_0_repair.odb in a new session (the database holds
+them; estimate_parasitics -global_routing), gave +0.267 ns of setup at ss, -0.028 ns of hold at ff and +0.025 ns of
+hold at ss. The worst path on the full route runs through an a21oi_2 driving 0.645 pF with 12 ns of slew at ss: the
+full router's routes differ from those the repair worked on. The router has no overflow figure for routes read
+back from a database (an incremental route with nothing to do reports no usage).
+
+919ca90 therefore repairs hold with 0.05 ns of margin everywhere (the port-register uncertainty removed, which
+with 0.05 ns is the SDC's own), and goes back to one session that ends with the incremental route's congestion
+figure and the check. The run above with no extra margin is the present route stage up to that last route; the
+check's overflow figure was not printed in it, so whether the present stage passes its check is not yet seen. No
+detailed route, final database, sign-off, SRAM reading or hand-off view of the present flow exists.
