@@ -367,7 +367,7 @@ uncertainty; placed figures use estimated wires and ideal clocks. A dash means t
      - -
      - -
      - layout_c46ebdf.rst
-   * - present layout, route stage with 0.2 ns more hold margin at the port registers (flow of 158532b)
+   * - present layout, route stage with 0.2 ns more hold margin at the port registers (flow of ada3207)
      - c46ebdf
      - route stage check (not routed: overflow)
      - -0.028 on the incremental global routes
@@ -387,7 +387,7 @@ uncertainty; placed figures use estimated wires and ideal clocks. A dash means t
      - -
      - 1,071,249 (standard cells, 5_0_repair.odb)
      - layout_c46ebdf.rst
-   * - present layout, route stage repairs with 0.05 ns of hold margin everywhere (settings of 919ca90, run as a copy)
+   * - present layout, route stage repairs with 0.05 ns of hold margin everywhere (settings of 7e5f68a, run as a copy)
      - c46ebdf
      - route stage repairs (the check's overflow figure not printed; full reroute of d9966c2: 11 overflow)
      - +0.267 on the repair's global routes (-8.684 on the full reroute)

@@ -565,7 +565,7 @@ Third run (fed7ce0) repeated the global route, the two antenna iterations and th
 its DPL-0036 and recovery) exactly, and was in its first setup repair, 67 minutes into the stage, when the session
 had to end; the hold repair with the incremental route opened before it has not yet run on this design. No detailed route, final database, sign-off, SRAM reading or hand-off view of the new layout exists.
 
-Route stage with the port-register hold margin, and the full route of the repaired placement (flows of 158532b and d9966c2)
+Route stage with the port-register hold margin, and the full route of the repaired placement (flows of ada3207 and d9966c2)
 --------------------------------------------------------------------------------------------------------------------------
 
 A new machine started with no build folder; synthesis to the tree (8 threads) repeated the earlier rebuilds'
@@ -577,13 +577,13 @@ with GRT-0232 (congestion too high), so `make signoff` exits with 2 before any s
 (placement estimates), 9,978 register data pins lie within 0.2 ns of a hold miss, nearly every scan input among
 them. The registers that capture from the input ports (718, found by timing paths from the ports, with resets,
 clocks, test_mode, scan_en and clock gates aside) take the change of their own clock arrival against the port
-budgets' mean directly into hold; register-to-register paths share most of their clock path. 158532b repairs hold
+budgets' mean directly into hold; register-to-register paths share most of their clock path. ada3207 repairs hold
 with 0.05 ns of margin and a clock uncertainty of 0.25 ns (the SDC's 0.05 ns and 0.2 ns more) on those registers'
 clock pins for the repair only; with it, 833 data pins lie within the margin on the tree's database. A report on one
 port register read +0.09 ns of hold slack with the SDC, -0.11 ns with the pin uncertainty and +0.09 ns again after
 it was unset, so the pin uncertainty replaces the clock's for those registers.
 
-The route stage of 158532b (8 threads, 52 minutes)::
+The route stage of ada3207 (8 threads, 52 minutes)::
 
     [INFO GRT-0303] Global routing runtime = 00:09:46        (42.63%, no overflow)
     [INFO GRT-0015] Inserted 13162 diodes.   [INFO GRT-0015] Inserted 6036 diodes.
@@ -641,7 +641,7 @@ hold at ss. The worst path on the full route runs through an a21oi_2 driving 0.6
 full router's routes differ from those the repair worked on. The router has no overflow figure for routes read
 back from a database (an incremental route with nothing to do reports no usage).
 
-919ca90 therefore repairs hold with 0.05 ns of margin everywhere (the port-register uncertainty removed, which
+7e5f68a therefore repairs hold with 0.05 ns of margin everywhere (the port-register uncertainty removed, which
 with 0.05 ns is the SDC's own), and goes back to one session that ends with the incremental route's congestion
 figure and the check. The run above with no extra margin is the present route stage up to that last route; the
 check's overflow figure was not printed in it, so whether the present stage passes its check is not yet seen. No

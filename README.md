@@ -13,7 +13,7 @@ runs/final_9727333.png.
 
 ## Status
 
-The block is **not signed off** at its present RTL (c46ebdf) and flow (919ca90). No detailed route, final database,
+The block is **not signed off** at its present RTL (c46ebdf) and flow (7e5f68a). No detailed route, final database,
 sign-off run, `make check-sram` or `make handoff` of the present layout exists, and `make signoff` from a clean
 checkout has not been run through with the present flow. runs/signoff.csv holds the figures of the last signed-off
 layout, of the RTL before c46ebdf (see below), not of the present one.
@@ -103,8 +103,8 @@ times them with the typical view.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clk_core setup at ss, 1.60 V, 100 C | 12.8 ns, 0.4 ns uncertainty, 5% OCV | present layout (RTL c46ebdf, route stage of 919ca90 run as a copy): +0.325 ns placed, +0.081 ns after the tree (estimated wires), +0.267 ns on the repaired global routes; not routed in detail. Last layout of this RTL (flow of 8bcb844): -1.174 ns extracted after detailed route (sign-off: -1.180 ns). Earlier layout (RTL df32996): sign-off +0.096 ns (flow of 9727333) | runs/layout_c46ebdf.rst; runs/route.rst; runs/signoff.csv |
-| hold at ff, 50 ps uncertainty | no violation | present layout (route stage of 919ca90 run as a copy): +0.035 ns after the tree; -0.028 ns on the repaired global routes. Last layout of this RTL (flow of 8bcb844): -0.184 ns extracted (sign-off: -0.122 ns). Earlier layout: sign-off +0.051 ns at ff | runs/layout_c46ebdf.rst; runs/signoff.csv |
+| clk_core setup at ss, 1.60 V, 100 C | 12.8 ns, 0.4 ns uncertainty, 5% OCV | present layout (RTL c46ebdf, route stage of 7e5f68a run as a copy): +0.325 ns placed, +0.081 ns after the tree (estimated wires), +0.267 ns on the repaired global routes; not routed in detail. Last layout of this RTL (flow of 8bcb844): -1.174 ns extracted after detailed route (sign-off: -1.180 ns). Earlier layout (RTL df32996): sign-off +0.096 ns (flow of 9727333) | runs/layout_c46ebdf.rst; runs/route.rst; runs/signoff.csv |
+| hold at ff, 50 ps uncertainty | no violation | present layout (route stage of 7e5f68a run as a copy): +0.035 ns after the tree; -0.028 ns on the repaired global routes. Last layout of this RTL (flow of 8bcb844): -0.184 ns extracted (sign-off: -0.122 ns). Earlier layout: sign-off +0.051 ns at ff | runs/layout_c46ebdf.rst; runs/signoff.csv |
 | clk_rx | 16.0 ns | +4.58 ns placed | runs/placement.rst, run 4 |
 | scan shift | 25 MHz, 40 ns | all eight chains shift in simulation of the earlier layout's signed-off netlist (12_eco_ant, flow of 9727333); the new layout's placement holds all eight chains (floorplan check) | make signoff; runs/route.rst |
 | port budgets | desc/sts 4.5, rdreq/rdat 5.8, rx 8.0 of 16, pdu 6.4 ns | SDC holds them (early sign-off sdc PASS) | build of the ci target |
@@ -114,11 +114,11 @@ times them with the typical view.
 | starting utilization | 46% at 1.5:1 | frozen outline, core 3,073.26 x 2,048.16 um, die 3,103.62 x 2,075.36 um: 46.0% for the frozen netlist, 46.1% for RTL c46ebdf | runs/placement.rst, run 4; runs/layout_c46ebdf.rst |
 | standard cells | about 36,000 (size check: at most 1.5 times) | 93,315 synthesized (88,923 without buffers and ties), RTL c46ebdf, BURST_SLOTS 8; listed miss | runs/layout_c46ebdf.rst; signoff/pending |
 | routing layers | signals li1 to met4, met5 power only | earlier layout: detailed route on met1 to met4, sign-off routing passes (flow of 9727333); new layout: detailed route on met1 to met4 with no violation (flow of 8bcb844) | runs/route.rst; runs/signoff.csv; runs/layout_c46ebdf.rst |
-| global route | no overflow | present layout: 0 at 42.63% of met1 to met4 before the route stage's repairs; after them, no congestion reported by the incremental routes of the run of 919ca90's settings (the check's figure not printed in that run); with 0.2 ns more hold margin at the port registers (flow of 158532b), 2,760 (listed in Open). Earlier layout: 0 after the tree (route runs 1 and 2) | runs/layout_c46ebdf.rst, runs/route.rst |
+| global route | no overflow | present layout: 0 at 42.63% of met1 to met4 before the route stage's repairs; after them, no congestion reported by the incremental routes of the run of 7e5f68a's settings (the check's figure not printed in that run); with 0.2 ns more hold margin at the port registers (flow of ada3207), 2,760 (listed in Open). Earlier layout: 0 after the tree (route runs 1 and 2) | runs/layout_c46ebdf.rst, runs/route.rst |
 | static IR drop | within 3% per rail, 6 mW per SRAM | earlier layout: sign-off ir passes (flow of 9727333); new layout not yet judged | runs/route.rst |
 | hold buffers | under 8% of standard-cell area | earlier layout: 1.32% (2,715 buffers, 13,633 um2) on its signed-off database; present RTL with 0.2 ns more hold margin at the port registers (flow of d9966c2): 2.02% (4,313 buffers, 21,597 um2) on the repaired placement (make check-hold); present flow not yet measured | runs/clock_tree.rst; runs/route.rst; runs/layout_c46ebdf.rst |
 | approved cells | no other instance in any netlist or database | earlier layout: synthesized, final and all eleven ECO netlists and the signed-off database pass check-cells (flow of 9727333); new layout's synthesized and placed netlists pass in make ci | make signoff; make ci |
-| sign-off | SIGNOFF PASS | not signed off at RTL c46ebdf: no sign-off run on a database of the present flow (919ca90), which has not been run past its route stage's repairs; a whole run on the final database of the flow of 8bcb844, before its ECO pass, ended SIGNOFF FAIL (routing, drc, lvs, parasitics, slack, clocks, electrical, record; size open). Earlier layout (RTL df32996): SIGNOFF PASS, 28 checks, from `make signoff` on a clean rebuild (flow of 9727333) | runs/signoff.csv; runs/route.rst |
+| sign-off | SIGNOFF PASS | not signed off at RTL c46ebdf: no sign-off run on a database of the present flow (7e5f68a), which has not been run past its route stage's repairs; a whole run on the final database of the flow of 8bcb844, before its ECO pass, ended SIGNOFF FAIL (routing, drc, lvs, parasitics, slack, clocks, electrical, record; size open). Earlier layout (RTL df32996): SIGNOFF PASS, 28 checks, from `make signoff` on a clean rebuild (flow of 9727333) | runs/signoff.csv; runs/route.rst |
 | SRAM read paths | setup met with 3 ns of access at ss and ff | new layout (flow of 27078d0), placement estimates: +1.104 ns at ss, +2.268 ns at ff at worst (make check-sram). Last layout of this RTL, extraction of its routed final database (flow of 8bcb844): +2.444 ns at ss, +2.624 ns at ff. The signed-off layout of df32996 (flow of 9727333) was timed with the typical view's access only and its read paths were never read with 3 ns of access; the sign-off command's figures rest on the typical-only view and are estimates | runs/layout_c46ebdf.rst; runs/sram_paths.rst |
 | SRAM address and mask pins | at most 0.04 ns, the views' characterized range, at ss and ff | new layout (flow of 27078d0, clkinv_16 at each pin), placement estimates: at most 0.039 ns at ss and 0.021 ns at ff (make check-sram PASS). Not yet read on an extraction of this layout. Last layout of this RTL (buf_8 at each pin): 0.071 ns at ss on extraction. The signed-off layout of df32996 (flow of 9727333) passed sign-off with these pins held only to the SDC's 1.5 ns, not to the views' 0.04 ns; the worst figure on its signed-off database was not recorded, and the whole sign-off run of the same RTL's sixth ECO pass before that rebuild read 1.419 ns at ss (u_walker.u_list_store_2.u_macro/addr0[5]) | runs/layout_c46ebdf.rst; runs/sram_paths.rst |
 
