@@ -397,3 +397,13 @@ uncertainty; placed figures use estimated wires and ideal clocks. A dash means t
      - -
      - -
      - layout_c46ebdf.rst
+   * - present layout, clean rebuild of 8423275 (flow of 7e5f68a), stopped in the first antenna round
+     - c46ebdf
+     - detailed route (route stage check passed; first detailed route clean, 350 antenna nets)
+     - +0.267 on the global routes; -0.970 extracted after the first detailed route
+     - 0.0; -44.056 extracted
+     - -0.019 on the global routes; +0.005 (ff) extracted
+     - 0
+     - 0 (detailed router)
+     - 1,060,645 (standard cells, 5_2_droute.odb)
+     - layout_c46ebdf.rst

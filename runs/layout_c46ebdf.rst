@@ -646,3 +646,84 @@ with 0.05 ns is the SDC's own), and goes back to one session that ends with the 
 figure and the check. The run above with no extra margin is the present route stage up to that last route; the
 check's overflow figure was not printed in it, so whether the present stage passes its check is not yet seen. No
 detailed route, final database, sign-off, SRAM reading or hand-off view of the present flow exists.
+
+Clean rebuild of the present flow to its first antenna round (main at 8423275, flow of 7e5f68a)
+------------------------------------------------------------------------------------------------
+
+A new machine started with no build folder; `make cts` (8 threads) and then `make signoff NUM_THREADS=8
+ROUTE_THREADS=14 SIGNOFF_ARGS=--record` ran from a clean checkout of 8423275. Synthesis to the tree repeated the
+earlier rebuilds' figures (placed +0.325 ns at ss; tree +0.081 ns setup at ss, +0.035 ns hold at ff on estimated
+wires; 127 clock gates with 1,680 copies). The route stage took 69 minutes and passed its own check::
+
+    [INFO GRT-0303] Global routing runtime = 00:17:48        (42.63%, no overflow)
+    [INFO GRT-0015] Inserted 13162 diodes.   [INFO GRT-0015] Inserted 6036 diodes.
+    repair: 'repair_design' stopped (DPL-0036), legalizing over 2,000 sites and 300 rows and repeating it
+    final | ... |    0.182 |        0.0 |        0.0 |     15 | u_arbiter.g_entry\[4\].r_qualified$_DFF_P_/D
+    [INFO RSZ-0032] Inserted 128 hold buffers.
+    final | ... |    0.299 | ... | u_realign.egress_data\[23\]$_DFF_P_/D     (second round)
+    [INFO RSZ-0033] No hold violations found.                        (second round)
+    Total          2694701       1165521           43.25%             0 /  0 /  0
+    global route: overflow 0, setup WNS 0.267 ns TNS 0.000 ns at ss, hold WNS -0.019 ns TNS -0.025 ns
+
+So `make signoff` from a clean checkout no longer stops in the route stage. The detailed route (14 threads, with up to
+seven threads of analysis runs beside it) took 1 hour 39 minutes and ended clean::
+
+    iteration 0   104,299 violations   (21 minutes)
+    iteration 1    55,157              (23 minutes)
+    iteration 2    52,364              (22 minutes)
+    iteration 3    11,151              (23 minutes)
+    iteration 4     1,583
+    iteration 5       219
+    ...            30, 7, 7
+    last                0              (total wire length 8,238,330 um: met1 2,646,808, met2 2,450,081,
+                                        met3 2,177,369, met4 964,069)
+    detailed route: 0 violations, 350 nets with antenna violations
+
+The first antenna round counted 813 violations with the 30% margin (438 pins on 350 nets at the rules themselves),
+put 3,289 diodes in (one GRT-0243: a net that already had diodes), and its route began again from 61,603
+violations after its first iteration. The run was stopped in that route to land the records; no final database,
+sign-off run, `make check-sram` or `make handoff` was reached. That route's first iteration took 14 minutes (at
+the lowest scheduling priority, beside the analysis runs below). From a clean checkout to the end of the first
+detailed route took 4 hours 5 minutes here; each antenna round's route (up to three) starts from over half the
+first route's violations, and the whole sign-off run takes about 1.5 hours on 8 jobs (earlier layouts), so a clean
+`make signoff` is estimated at 8 to 10 hours on this machine.
+
+Extraction of the first detailed route (5_2_droute.odb, before the antenna round's diodes), with the kit's rules
+as flow/finish.tcl applies them (max at ss, min at ff)::
+
+    ss setup WNS -0.970 ns TNS -44.056 ns, hold WNS 0.079 ns TNS 0.000 ns
+    ff setup WNS 2.398 ns TNS 0.000 ns, hold WNS 0.005 ns TNS 0.000 ns
+
+Hold is met at both corners on this database. Setup at ss misses by 0.970 ns where the route stage's global routes
+read +0.267 ns. scripts/path_compare.tcl dumped the 200 worst setup endpoints of each path group at ss on the
+route stage's global routes (5_1_grt.odb, its own estimates) and on this extraction, and scripts/path_compare.py
+compared them::
+
+    slack: A - B mean +0.108 ns, spread 0.260 ns over 581 endpoints      (A global routes, B extraction)
+    capture: A - B mean -0.020 ns, spread 0.047 ns over 581 endpoints
+    endpoint (worst of B first)                          slack A  slack B  capture  arrival
+    u_arbiter.cmd_final$_DFFE_PP_/D                        0.430   -0.970   +0.074   +1.473
+    u_walker.g_slot[4].u_gate.u_cell_clone_33/GATE         0.466   -0.567   +0.093   +1.088
+    u_walker.g_slot[7].u_gate.u_cell_clone_32/GATE         0.441   -0.560   +0.082   +1.177
+    u_win_cdc.read_pointer[2]$_DFFE_PN0P_/D                0.267   -0.389   +0.014   +0.671
+
+The clock is estimated well (the capture clock arrives 0.02 ns later on the extraction, on average). The loss lies
+in the data paths, and in a few of them: over the 581 endpoints the global routes are 0.108 ns hopeful on average,
+but on the worst paths 1.0 to 1.5 ns. On the worst path (u_arbiter.current_slot[2] to u_arbiter.cmd_final, 20 cells,
+most of it repeated high-fanout nets from placement's buffering) each long net reads 19 to 34% more capacitance on
+the extraction than on the global routes (place17203, fanout 21: 0.211 to 0.266 pF; place15896: 0.188 to
+0.240 pF; u_arbiter.current_slot[2]: 0.053 to 0.071 pF), and short nets about the same.
+
+A uniform scale of the estimates does not model that. The same dump on the global routes with every layer's
+capacitance and resistance times 1.2 read the extraction's worst slack (-0.977 ns at ss) but a total of -335 ns
+against -44 ns, and the capture clock 0.28 ns late on average; with the capacitance alone times 1.3, -1.590 ns and
+-1,156 ns. A copy of the route stage with capacitance and resistance times 1.25 (outside the build, beside the
+run) began its first setup repair from -4.337 ns and -4,067 ns of TNS on its own estimates, 3,178 endpoints, and
+was stopped unfinished. A larger margin on the unscaled estimates, or scaled estimates, would thus have the
+repair work on thousands of endpoints that the extraction passes, for the 268 that it misses (counted on the
+extraction at ss).
+
+``make check-hold HOLD_DB=5_2_droute.odb`` (a copy of it): hold buffers take 1.10% of the standard-cell area
+(2,320 buffers, 11,622 um2 of 1,060,645 um2), within the 8% bar.
+
+runs/droute_7e5f68a.png is 5_2_droute.odb (scripts/layout_image.tcl).

@@ -6,31 +6,29 @@ host memory and sends Data-Out PDUs (RFC 7143, section 11.7) with header and dat
 each PDU to its connection's TCP send window. It is one flat block in sky130_fd_sc_hd, restricted to the fab's
 yield-approved cell subset, at 78.125 MHz, with ten OpenRAM SRAM macros from the kit.
 
-![The layout of RTL c46ebdf after the route stage's repairs with 0.2 ns more hold margin at the port registers, flow of d9966c2 (5_0_repair.odb, scripts/layout_image.tcl): logic in the west region, SRAM tiers against the east edge; its global routes overflow at the west edge](runs/repair_d9966c2.png)
+![The layout of RTL c46ebdf after its first detailed route, flow of 7e5f68a in a clean rebuild of 8423275 (5_2_droute.odb, before the antenna rounds; scripts/layout_image.tcl): logic in the west region, SRAM tiers against the east edge](runs/droute_7e5f68a.png)
 
 The earlier layout (RTL df32996), signed off after six ECO passes with the flow of commit 9727333, is pictured in
 runs/final_9727333.png.
 
 ## Status
 
-The block is **not signed off** at its present RTL (c46ebdf) and flow (7e5f68a). No detailed route, final database,
-sign-off run, `make check-sram` or `make handoff` of the present layout exists, and `make signoff` from a clean
-checkout has not been run through with the present flow. runs/signoff.csv holds the figures of the last signed-off
-layout, of the RTL before c46ebdf (see below), not of the present one.
+The block is **not signed off** at its present RTL (c46ebdf) and flow (7e5f68a). A clean rebuild from a checkout of
+8423275 (runs/layout_c46ebdf.rst, "Clean rebuild of the present flow") reached the first antenna round of the
+detailed route, and no final database, sign-off run, `make check-sram` or `make handoff` of the present layout
+exists. runs/signoff.csv holds the figures of the last signed-off layout, of the RTL before c46ebdf (see below), not
+of the present one.
 
-The flow (a rebuild from an empty build folder, 8 threads) synthesizes 93,315 cells in about 3 minutes, places with
-+0.325 ns of setup at ss, and builds the tree with +0.081 ns of setup at ss and +0.035 ns of hold at ff on estimated
-wires, in about 50 minutes together. The route stage (about an hour) routes globally without overflow (42.63% of
-met1 to met4), puts 19,198 antenna diodes in over two diode-only iterations, and repairs twice on the global
-routes, setup with 0.3 ns of margin and hold on placement estimates with 0.05 ns, then checks the last incremental
-route for overflow, setup and hold before detailed routing. A run of the present route stage's repairs (a copy of
-the scripts with the same settings, beside another; runs/layout_c46ebdf.rst) put 128 hold buffers in, reported no
-congestion after either round, and left +0.267 ns of setup at ss and -0.028 ns of hold at ff on its global routes,
-within the check's limits of -0.1 and -0.05 ns; the check's own overflow figure was not printed in that run, so
-whether the stage passes its check is not yet seen. Two earlier forms of the stage stopped at the check: with
-0.2 ns more hold margin at the port registers (2,118 hold buffers), 2,760 overflow edges, most within 200 um of the
-west edge beside the port registers; routing that repaired placement again from the start, 2,842
-(runs/repair_d9966c2.png is that placement).
+The flow (8 threads, 14 for the detailed router) synthesizes 93,315 cells in about 3 minutes, places with +0.325 ns
+of setup at ss, and builds the tree with +0.081 ns of setup at ss and +0.035 ns of hold at ff on estimated wires,
+in about 70 minutes together. The route stage (69 minutes) routes globally without overflow (42.63% of met1 to
+met4), puts 19,198 antenna diodes in over two diode-only iterations, repairs twice on the global routes (setup with
+0.3 ns of margin, hold on placement estimates with 0.05 ns; 128 hold buffers), and passes its own check on the
+last incremental route: no overflow (43.25%), setup +0.267 ns at ss, hold -0.019 ns, within the check's -0.1 and
+-0.05 ns. The detailed route took 1 hour 39 minutes to no violation, with 350 nets over the antenna rules; the
+first antenna round put 3,289 diodes in, and its route began again from 61,603 violations. The extraction of that
+first detailed route reads setup -0.970 ns (TNS -44.056 ns) at ss and hold +0.005 ns at ff: the setup repair on the
+global routes does not cover what extraction adds on 268 long data paths (see Open).
 
 The last signed-off layout is of the RTL before c46ebdf (frozen at df32996): `make signoff SIGNOFF_ARGS=--record` on
 a clean rebuild with the flow of commit 9727333 ended SIGNOFF PASS with 28 checks, setup +0.096 ns at ss and hold
@@ -55,24 +53,32 @@ Closed:
 - the outline frozen at RTL freeze, now fixed in the floorplan script, held by goals in signoff/napoli_wde.toml
 
 Open:
-- the present layout is not signed off: the present flow has not been run past its route stage's repairs, so no
-  detailed route, final database, sign-off run, `make check-sram` or `make handoff` of it exists. The SRAM address
+- the present layout is not signed off: a clean `make signoff` reaches the detailed route's antenna rounds after
+  about 4 hours here, and with up to three rounds of about the first route's length, the final database and the
+  sign-off run, is estimated at 8 to 10 hours; no final database, sign-off run, `make check-sram` or `make handoff`
+  of the present layout exists. The SRAM address
   and mask pins read at most 0.039 ns at ss and 0.021 ns at ff on the placed database's estimates (make
   check-sram), within the views' 0.04 ns by 1 ps at ss; the SRAM read paths with 3 ns of access read +1.104 ns at
   ss and +2.268 ns at ff there. Neither is read on an extraction of this layout
 - hold at the port registers: their input paths have 0 ns of minimum input delay against the mean clock arrival at
   the port registers, so each register's own arrival against that mean goes straight into its hold. The route
   stage repairs them with the 0.05 ns margin of every endpoint, since 0.1 or 0.2 ns more there made the global
-  routes overflow; with that margin the last layout of this RTL (flow of 8bcb844) read -0.122 ns of hold at ff in
-  sign-off (31 of 35,429 endpoints, the worst from scan_in[4])
+  routes overflow. The extraction of the present layout's first detailed route reads +0.005 ns of hold at ff (before
+  the antenna rounds' diodes); the last layout of this RTL (flow of 8bcb844) read -0.122 ns at ff in sign-off (31 of
+  35,429 endpoints, the worst from scan_in[4])
 - the only whole sign-off run on a layout of this RTL, on the final database of the flow of 8bcb844 before its ECO
   pass, ended SIGNOFF FAIL (routing, drc, lvs, parasitics, slack, clocks, electrical, record; size open), with setup
   -1.180 ns at ss and hold -0.122 ns at ff on extraction against +0.026 and +0.050 ns on the global routes, port
   skew 0.694 ns against 0.5 ns, and one npc.2 spacing at (1180.44, 485.36) between an and2_0 and a decap_12
   (runs/layout_c46ebdf.rst)
 - setup after detailed routing: no repair runs after the detailed route (a probe of one crashed the tools,
-  runs/layout_c46ebdf.rst), so the repair on the global routes keeps 0.3 ns of setup margin against the 1.2 ns
-  that extraction took off the last layout's estimates, and reaches only +0.182 ns of it
+  runs/layout_c46ebdf.rst), and the repair on the global routes keeps 0.3 ns of setup margin. The present layout's
+  first detailed route reads -0.970 ns (TNS -44.056 ns) at ss on extraction where its global routes read +0.267 ns.
+  The loss lies in the data paths, not the clock (the capture clock 0.02 ns later on average), and in few of them:
+  the global routes are 0.108 ns hopeful on average over 581 of the worst endpoints but 1.0 to 1.5 ns on the
+  worst, whose long nets read 19 to 34% more capacitance extracted (scripts/path_compare.tcl and .py). A uniform
+  scale of the estimates' resistance and capacitance that matches the worst slack (1.2) makes the total 335 ns
+  against 44, so neither a larger margin nor scaled estimates serves; a repair on the extraction is what is left
 - port skew: the tree's port balancing leaves the port registers of clk_core from 0.555 ns before to 0.349 ns after
   their mean at ss on the tree's estimates, without derates, as sign-off measures them (scripts/port_latency.tcl
   read on the tree's database with estimated wires), against sign-off's 0.5 ns. The balancing counts 580 port
@@ -103,8 +109,8 @@ times them with the typical view.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clk_core setup at ss, 1.60 V, 100 C | 12.8 ns, 0.4 ns uncertainty, 5% OCV | present layout (RTL c46ebdf, route stage of 7e5f68a run as a copy): +0.325 ns placed, +0.081 ns after the tree (estimated wires), +0.267 ns on the repaired global routes; not routed in detail. Last layout of this RTL (flow of 8bcb844): -1.174 ns extracted after detailed route (sign-off: -1.180 ns). Earlier layout (RTL df32996): sign-off +0.096 ns (flow of 9727333) | runs/layout_c46ebdf.rst; runs/route.rst; runs/signoff.csv |
-| hold at ff, 50 ps uncertainty | no violation | present layout (route stage of 7e5f68a run as a copy): +0.035 ns after the tree; -0.028 ns on the repaired global routes. Last layout of this RTL (flow of 8bcb844): -0.184 ns extracted (sign-off: -0.122 ns). Earlier layout: sign-off +0.051 ns at ff | runs/layout_c46ebdf.rst; runs/signoff.csv |
+| clk_core setup at ss, 1.60 V, 100 C | 12.8 ns, 0.4 ns uncertainty, 5% OCV | present layout (RTL c46ebdf, clean rebuild of 8423275): +0.325 ns placed, +0.081 ns after the tree (estimated wires), +0.267 ns on the repaired global routes (route stage check), -0.970 ns extracted after the first detailed route (before the antenna rounds; 268 endpoints miss); listed in Open. Last layout of this RTL (flow of 8bcb844): -1.174 ns extracted after detailed route (sign-off: -1.180 ns). Earlier layout (RTL df32996): sign-off +0.096 ns (flow of 9727333) | runs/layout_c46ebdf.rst; runs/route.rst; runs/signoff.csv |
+| hold at ff, 50 ps uncertainty | no violation | present layout (clean rebuild of 8423275): +0.035 ns after the tree; -0.019 ns on the repaired global routes (route stage check); +0.005 ns extracted after the first detailed route (+0.079 ns at ss). Last layout of this RTL (flow of 8bcb844): -0.184 ns extracted (sign-off: -0.122 ns). Earlier layout: sign-off +0.051 ns at ff | runs/layout_c46ebdf.rst; runs/signoff.csv |
 | clk_rx | 16.0 ns | +4.58 ns placed | runs/placement.rst, run 4 |
 | scan shift | 25 MHz, 40 ns | all eight chains shift in simulation of the earlier layout's signed-off netlist (12_eco_ant, flow of 9727333); the new layout's placement holds all eight chains (floorplan check) | make signoff; runs/route.rst |
 | port budgets | desc/sts 4.5, rdreq/rdat 5.8, rx 8.0 of 16, pdu 6.4 ns | SDC holds them (early sign-off sdc PASS) | build of the ci target |
@@ -113,12 +119,12 @@ times them with the typical view.
 | 8 KB PDU with both digests | at most 1,031 cycles | 1,031, the worst of the sustained PDUs and of one PDU from a single scatter entry at each host address modulo 8 (RTL c46ebdf); 1,032 beats in 1,032 cycles from two 4 KB entries | bench test=workload |
 | starting utilization | 46% at 1.5:1 | frozen outline, core 3,073.26 x 2,048.16 um, die 3,103.62 x 2,075.36 um: 46.0% for the frozen netlist, 46.1% for RTL c46ebdf | runs/placement.rst, run 4; runs/layout_c46ebdf.rst |
 | standard cells | about 36,000 (size check: at most 1.5 times) | 93,315 synthesized (88,923 without buffers and ties), RTL c46ebdf, BURST_SLOTS 8; listed miss | runs/layout_c46ebdf.rst; signoff/pending |
-| routing layers | signals li1 to met4, met5 power only | earlier layout: detailed route on met1 to met4, sign-off routing passes (flow of 9727333); new layout: detailed route on met1 to met4 with no violation (flow of 8bcb844) | runs/route.rst; runs/signoff.csv; runs/layout_c46ebdf.rst |
-| global route | no overflow | present layout: 0 at 42.63% of met1 to met4 before the route stage's repairs; after them, no congestion reported by the incremental routes of the run of 7e5f68a's settings (the check's figure not printed in that run); with 0.2 ns more hold margin at the port registers (flow of ada3207), 2,760 (listed in Open). Earlier layout: 0 after the tree (route runs 1 and 2) | runs/layout_c46ebdf.rst, runs/route.rst |
+| routing layers | signals li1 to met4, met5 power only | earlier layout: detailed route on met1 to met4, sign-off routing passes (flow of 9727333); new layout: detailed route on met1 to met4 with no violation (flow of 8bcb844; present flow in the clean rebuild of 8423275, before the antenna rounds) | runs/route.rst; runs/signoff.csv; runs/layout_c46ebdf.rst |
+| global route | no overflow | present layout (clean rebuild of 8423275): 0 at 42.63% of met1 to met4 before the route stage's repairs, 0 at 43.25% on the check's last incremental route; with 0.2 ns more hold margin at the port registers (flow of ada3207), 2,760. Earlier layout: 0 after the tree (route runs 1 and 2) | runs/layout_c46ebdf.rst, runs/route.rst |
 | static IR drop | within 3% per rail, 6 mW per SRAM | earlier layout: sign-off ir passes (flow of 9727333); new layout not yet judged | runs/route.rst |
-| hold buffers | under 8% of standard-cell area | earlier layout: 1.32% (2,715 buffers, 13,633 um2) on its signed-off database; present RTL with 0.2 ns more hold margin at the port registers (flow of d9966c2): 2.02% (4,313 buffers, 21,597 um2) on the repaired placement (make check-hold); present flow not yet measured | runs/clock_tree.rst; runs/route.rst; runs/layout_c46ebdf.rst |
+| hold buffers | under 8% of standard-cell area | earlier layout: 1.32% (2,715 buffers, 13,633 um2) on its signed-off database; present RTL with 0.2 ns more hold margin at the port registers (flow of d9966c2): 2.02% (4,313 buffers, 21,597 um2) on the repaired placement (make check-hold); present layout (clean rebuild of 8423275): 1.10% (2,320 buffers, 11,622 um2) on the first detailed route's database, before the antenna rounds | runs/clock_tree.rst; runs/route.rst; runs/layout_c46ebdf.rst |
 | approved cells | no other instance in any netlist or database | earlier layout: synthesized, final and all eleven ECO netlists and the signed-off database pass check-cells (flow of 9727333); new layout's synthesized and placed netlists pass in make ci | make signoff; make ci |
-| sign-off | SIGNOFF PASS | not signed off at RTL c46ebdf: no sign-off run on a database of the present flow (7e5f68a), which has not been run past its route stage's repairs; a whole run on the final database of the flow of 8bcb844, before its ECO pass, ended SIGNOFF FAIL (routing, drc, lvs, parasitics, slack, clocks, electrical, record; size open). Earlier layout (RTL df32996): SIGNOFF PASS, 28 checks, from `make signoff` on a clean rebuild (flow of 9727333) | runs/signoff.csv; runs/route.rst |
+| sign-off | SIGNOFF PASS | not signed off at RTL c46ebdf: no sign-off run on a database of the present flow (7e5f68a), whose clean rebuild was stopped in the first antenna round of its detailed route; a whole run on the final database of the flow of 8bcb844, before its ECO pass, ended SIGNOFF FAIL (routing, drc, lvs, parasitics, slack, clocks, electrical, record; size open). Earlier layout (RTL df32996): SIGNOFF PASS, 28 checks, from `make signoff` on a clean rebuild (flow of 9727333) | runs/signoff.csv; runs/route.rst |
 | SRAM read paths | setup met with 3 ns of access at ss and ff | new layout (flow of 27078d0), placement estimates: +1.104 ns at ss, +2.268 ns at ff at worst (make check-sram). Last layout of this RTL, extraction of its routed final database (flow of 8bcb844): +2.444 ns at ss, +2.624 ns at ff. The signed-off layout of df32996 (flow of 9727333) was timed with the typical view's access only and its read paths were never read with 3 ns of access; the sign-off command's figures rest on the typical-only view and are estimates | runs/layout_c46ebdf.rst; runs/sram_paths.rst |
 | SRAM address and mask pins | at most 0.04 ns, the views' characterized range, at ss and ff | new layout (flow of 27078d0, clkinv_16 at each pin), placement estimates: at most 0.039 ns at ss and 0.021 ns at ff (make check-sram PASS). Not yet read on an extraction of this layout. Last layout of this RTL (buf_8 at each pin): 0.071 ns at ss on extraction. The signed-off layout of df32996 (flow of 9727333) passed sign-off with these pins held only to the SDC's 1.5 ns, not to the views' 0.04 ns; the worst figure on its signed-off database was not recorded, and the whole sign-off run of the same RTL's sixth ECO pass before that rebuild read 1.419 ns at ss (u_walker.u_list_store_2.u_macro/addr0[5]) | runs/layout_c46ebdf.rst; runs/sram_paths.rst |
 
@@ -132,7 +138,7 @@ times them with the typical view.
 | constraints/ | SDC for the func and shift modes |
 | flow/ | the block's Tcl flow: synthesis, floorplan, scan, power grid, placement, clock tree, routing with antenna rounds and fill, final views, hand-off; and the ECO engine (eco.tcl, reroute.tcl), which the build no longer runs |
 | eco/ | ECO lists of earlier layouts, none part of the build: c46ebdf_1.txt, a pass on the routed database of the flow of 8bcb844, which runs at commit 99d2f74; fixes.txt to fixes_6.txt and antenna.txt, the six passes on the earlier layout's routed database and their antenna stages, which run at commit bbb07ac |
-| scripts/ | approved cell list, cell, floorplan, hold buffer, SRAM pin and read path, port register clock arrival, and layout picture scripts |
+| scripts/ | approved cell list, cell, floorplan, hold buffer, SRAM pin and read path, port register clock arrival, setup path comparison (global routes against extraction), and layout picture scripts |
 | signoff/ | sign-off configuration, locked limits and the list of open items |
 | doc/ | specification, ports and registers, integration notes, design review, protocol models |
 | runs/ | run table and run records, with report excerpts and layout pictures |
@@ -155,6 +161,7 @@ installed `signoff` command; only its verdict SIGNOFF PASS signs the block off. 
 | `make cts`, `route`, `final`, `gds`, `handoff` | the back end and the hand-off views under build/handoff (`make eco` runs the ECO chain in flow/backend.mk, which is empty) |
 | `make check-sram` | SRAM address and mask pin drive and read paths with 3 ns of access, at ss and ff, on the signed-off stage (SRAM_DB=... for another) |
 | `make signoff` | every stage from a clean checkout to GDS, then `signoff run signoff/napoli_wde.toml` and the project's own checks (`SIGNOFF_ARGS=--record` writes runs/signoff.csv) |
+| `openroad scripts/path_compare.tcl`, `python3 scripts/path_compare.py` | setup endpoints at ss on a database's global routes or extraction (PATHS_DB, PATHS_PARASITICS, PATHS_OUT), and the comparison of two such dumps |
 | `make model` | the Murphi models (outside CI) |
 
 The test command is `make ci`.
