@@ -397,9 +397,9 @@ uncertainty; placed figures use estimated wires and ideal clocks. A dash means t
      - -
      - -
      - layout_c46ebdf.rst
-   * - present layout, clean rebuild of 8423275 (flow of 7e5f68a), stopped in the first antenna round
+   * - present layout, clean rebuild of 8423275 (flow of 7e5f68a), stopped at the second antenna round
      - c46ebdf
-     - detailed route (route stage check passed; first detailed route clean, 350 antenna nets)
+     - detailed route (route stage check passed; first detailed route clean, 350 antenna nets; 92 after the first round)
      - +0.267 on the global routes; -0.970 extracted after the first detailed route
      - 0.0; -44.056 extracted
      - -0.019 on the global routes; +0.005 (ff) extracted

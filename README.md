@@ -14,7 +14,7 @@ runs/final_9727333.png.
 ## Status
 
 The block is **not signed off** at its present RTL (c46ebdf) and flow (7e5f68a). A clean rebuild from a checkout of
-8423275 (runs/layout_c46ebdf.rst, "Clean rebuild of the present flow") reached the first antenna round of the
+8423275 (runs/layout_c46ebdf.rst, "Clean rebuild of the present flow") reached the second antenna round of the
 detailed route, and no final database, sign-off run, `make check-sram` or `make handoff` of the present layout
 exists. runs/signoff.csv holds the figures of the last signed-off layout, of the RTL before c46ebdf (see below), not
 of the present one.
@@ -26,7 +26,8 @@ met4), puts 19,198 antenna diodes in over two diode-only iterations, repairs twi
 0.3 ns of margin, hold on placement estimates with 0.05 ns; 128 hold buffers), and passes its own check on the
 last incremental route: no overflow (43.25%), setup +0.267 ns at ss, hold -0.019 ns, within the check's -0.1 and
 -0.05 ns. The detailed route took 1 hour 39 minutes to no violation, with 350 nets over the antenna rules; the
-first antenna round put 3,289 diodes in, and its route began again from 61,603 violations. The extraction of that
+first antenna round put 3,289 diodes in, and its route began again from 61,603 violations and ended clean after
+1 hour 16 minutes, with 92 nets still over the rules. The extraction of that
 first detailed route reads setup -0.970 ns (TNS -44.056 ns) at ss and hold +0.005 ns at ff: the setup repair on the
 global routes does not cover what extraction adds on 268 long data paths (see Open).
 
@@ -53,9 +54,9 @@ Closed:
 - the outline frozen at RTL freeze, now fixed in the floorplan script, held by goals in signoff/napoli_wde.toml
 
 Open:
-- the present layout is not signed off: a clean `make signoff` reaches the detailed route's antenna rounds after
-  about 4 hours here, and with up to three rounds of about the first route's length, the final database and the
-  sign-off run, is estimated at 8 to 10 hours; no final database, sign-off run, `make check-sram` or `make handoff`
+- the present layout is not signed off: a clean `make signoff` ends the first of up to three antenna rounds after
+  5 hours 45 minutes here (350 antenna nets after the first detailed route, 92 after the first round), and with the
+  other rounds, the final database and the sign-off run, is estimated at 8 to 10 hours; no final database, sign-off run, `make check-sram` or `make handoff`
   of the present layout exists. The SRAM address
   and mask pins read at most 0.039 ns at ss and 0.021 ns at ff on the placed database's estimates (make
   check-sram), within the views' 0.04 ns by 1 ps at ss; the SRAM read paths with 3 ns of access read +1.104 ns at
@@ -78,7 +79,9 @@ Open:
   the global routes are 0.108 ns hopeful on average over 581 of the worst endpoints but 1.0 to 1.5 ns on the
   worst, whose long nets read 19 to 34% more capacitance extracted (scripts/path_compare.tcl and .py). A uniform
   scale of the estimates' resistance and capacitance that matches the worst slack (1.2) makes the total 335 ns
-  against 44, so neither a larger margin nor scaled estimates serves; a repair on the extraction is what is left
+  against 44, so neither a larger margin nor scaled estimates serves. A probe of a sizing-only repair on that
+  extraction (outside the build) reached +0.101 ns at ss with 158 cells sized up and hold unchanged, on the old
+  wires; its legalization and detailed route were not run to the end, and no stage of the flow runs it
 - port skew: the tree's port balancing leaves the port registers of clk_core from 0.555 ns before to 0.349 ns after
   their mean at ss on the tree's estimates, without derates, as sign-off measures them (scripts/port_latency.tcl
   read on the tree's database with estimated wires), against sign-off's 0.5 ns. The balancing counts 580 port
@@ -124,7 +127,7 @@ times them with the typical view.
 | static IR drop | within 3% per rail, 6 mW per SRAM | earlier layout: sign-off ir passes (flow of 9727333); new layout not yet judged | runs/route.rst |
 | hold buffers | under 8% of standard-cell area | earlier layout: 1.32% (2,715 buffers, 13,633 um2) on its signed-off database; present RTL with 0.2 ns more hold margin at the port registers (flow of d9966c2): 2.02% (4,313 buffers, 21,597 um2) on the repaired placement (make check-hold); present layout (clean rebuild of 8423275): 1.10% (2,320 buffers, 11,622 um2) on the first detailed route's database, before the antenna rounds | runs/clock_tree.rst; runs/route.rst; runs/layout_c46ebdf.rst |
 | approved cells | no other instance in any netlist or database | earlier layout: synthesized, final and all eleven ECO netlists and the signed-off database pass check-cells (flow of 9727333); new layout's synthesized and placed netlists pass in make ci | make signoff; make ci |
-| sign-off | SIGNOFF PASS | not signed off at RTL c46ebdf: no sign-off run on a database of the present flow (7e5f68a), whose clean rebuild was stopped in the first antenna round of its detailed route; a whole run on the final database of the flow of 8bcb844, before its ECO pass, ended SIGNOFF FAIL (routing, drc, lvs, parasitics, slack, clocks, electrical, record; size open). Earlier layout (RTL df32996): SIGNOFF PASS, 28 checks, from `make signoff` on a clean rebuild (flow of 9727333) | runs/signoff.csv; runs/route.rst |
+| sign-off | SIGNOFF PASS | not signed off at RTL c46ebdf: no sign-off run on a database of the present flow (7e5f68a), whose clean rebuild was stopped at the second antenna round of its detailed route; a whole run on the final database of the flow of 8bcb844, before its ECO pass, ended SIGNOFF FAIL (routing, drc, lvs, parasitics, slack, clocks, electrical, record; size open). Earlier layout (RTL df32996): SIGNOFF PASS, 28 checks, from `make signoff` on a clean rebuild (flow of 9727333) | runs/signoff.csv; runs/route.rst |
 | SRAM read paths | setup met with 3 ns of access at ss and ff | new layout (flow of 27078d0), placement estimates: +1.104 ns at ss, +2.268 ns at ff at worst (make check-sram). Last layout of this RTL, extraction of its routed final database (flow of 8bcb844): +2.444 ns at ss, +2.624 ns at ff. The signed-off layout of df32996 (flow of 9727333) was timed with the typical view's access only and its read paths were never read with 3 ns of access; the sign-off command's figures rest on the typical-only view and are estimates | runs/layout_c46ebdf.rst; runs/sram_paths.rst |
 | SRAM address and mask pins | at most 0.04 ns, the views' characterized range, at ss and ff | new layout (flow of 27078d0, clkinv_16 at each pin), placement estimates: at most 0.039 ns at ss and 0.021 ns at ff (make check-sram PASS). Not yet read on an extraction of this layout. Last layout of this RTL (buf_8 at each pin): 0.071 ns at ss on extraction. The signed-off layout of df32996 (flow of 9727333) passed sign-off with these pins held only to the SDC's 1.5 ns, not to the views' 0.04 ns; the worst figure on its signed-off database was not recorded, and the whole sign-off run of the same RTL's sixth ECO pass before that rebuild read 1.419 ns at ss (u_walker.u_list_store_2.u_macro/addr0[5]) | runs/layout_c46ebdf.rst; runs/sram_paths.rst |
 
